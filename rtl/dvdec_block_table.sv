@@ -3,10 +3,10 @@
 module dvdec_block_table (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   clear,
+  input  logic [4:0]             clear,
 
   // lane read port, shared by the lanes
-  input  logic [4:0]             lane_index,
+  input  logic [29:0]            lane_select,
   output logic [6:0]             lane_k,
   output logic [14:0]            lane_split_bits,
   output logic [3:0]             lane_split_length,
@@ -24,8 +24,7 @@ module dvdec_block_table (
   output logic [29:0]            has_spare,
 
   // lane write-back port
-  input  logic                   lane_we,
-  input  logic [4:0]             lane_we_index,
+  input  logic [29:0]            lane_write,
   input  logic                   lane_we_user,
   input  logic                   lane_we_cursor,
   input  logic                   lane_we_donor,
@@ -38,8 +37,8 @@ module dvdec_block_table (
   input  logic [5:0]             lane_wr_cursor,
   input  logic [6:0]             lane_wr_spare,
 
-  // allocator write port (hop, return or discard at alloc_select)
-  input  logic                   alloc_we,
+  // allocator write port (hop, return or discard, one-hot)
+  input  logic [29:0]            alloc_write,
   input  logic [6:0]             alloc_wr_spare,
   input  logic                   alloc_wr_has_spare
 );
@@ -61,7 +60,8 @@ module dvdec_block_table (
   // Write the entries
   // The allocator's port owns the spare count after pass 1 and the lanes
   // never write it then, so the order below only matters if that rule is
-  // broken: the allocator's write is then the one kept.
+  // broken: the allocator's write is then the one kept. Each macroblock of
+  // entries takes its own copy of the clear strobe.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_q <= '0;
@@ -73,48 +73,57 @@ module dvdec_block_table (
       cursor_q <= '0;
       spare_q <= '0;
       has_spare_q <= '0;
-    end else if (clear) begin
-      for (int i = 0; i < 30; i++) begin
-        status_q[i] <= PENDING;
-        spare_q[i] <= 7'd0;
-        has_spare_q[i] <= 1'b0;
-      end
     end else begin
       for (int i = 0; i < 30; i++) begin
-        if (lane_we && lane_we_index == 5'(i)) begin
-          if (lane_we_user) begin
-            status_q[i] <= lane_wr_status;
-            k_q[i] <= lane_wr_k;
-            split_bits_q[i] <= lane_wr_split_bits;
-            split_length_q[i] <= lane_wr_split_length;
-            split_region_q[i] <= lane_wr_split_region;
-            tail_region_q[i] <= lane_wr_tail_region;
+        if (clear[i / 6]) begin
+          status_q[i] <= PENDING;
+          spare_q[i] <= 7'd0;
+          has_spare_q[i] <= 1'b0;
+        end else begin
+          if (lane_write[i]) begin
+            if (lane_we_user) begin
+              status_q[i] <= lane_wr_status;
+              k_q[i] <= lane_wr_k;
+              split_bits_q[i] <= lane_wr_split_bits;
+              split_length_q[i] <= lane_wr_split_length;
+              split_region_q[i] <= lane_wr_split_region;
+              tail_region_q[i] <= lane_wr_tail_region;
+            end
+            if (lane_we_cursor) begin
+              cursor_q[i] <= lane_wr_cursor;
+            end
+            if (lane_we_donor) begin
+              spare_q[i] <= lane_wr_spare;
+              has_spare_q[i] <= lane_wr_spare != 7'd0;
+            end
           end
-          if (lane_we_cursor) begin
-            cursor_q[i] <= lane_wr_cursor;
+          if (alloc_write[i]) begin
+            spare_q[i] <= alloc_wr_spare;
+            has_spare_q[i] <= alloc_wr_has_spare;
           end
-          if (lane_we_donor) begin
-            spare_q[i] <= lane_wr_spare;
-            has_spare_q[i] <= lane_wr_spare != 7'd0;
-          end
-        end
-        if (alloc_we && alloc_select[i]) begin
-          spare_q[i] <= alloc_wr_spare;
-          has_spare_q[i] <= alloc_wr_has_spare;
         end
       end
     end
   end
 
-  // Read the lane port
-  assign lane_k = k_q[lane_index];
-  assign lane_split_bits = split_bits_q[lane_index];
-  assign lane_split_length = split_length_q[lane_index];
-  assign lane_split_region = split_region_q[lane_index];
-  assign lane_tail_region = tail_region_q[lane_index];
-  assign lane_cursor = cursor_q[lane_index];
+  // Read the lane port through a one-hot select
+  always_comb begin
+    lane_k = 7'd0;
+    lane_split_bits = 15'd0;
+    lane_split_length = 4'd0;
+    lane_split_region = 5'd0;
+    lane_tail_region = 5'd0;
+    lane_cursor = 6'd0;
+    for (int i = 0; i < 30; i++) begin
+      lane_k = lane_k | (k_q[i] & {7{lane_select[i]}});
+      lane_split_bits = lane_split_bits | (split_bits_q[i] & {15{lane_select[i]}});
+      lane_split_length = lane_split_length | (split_length_q[i] & {4{lane_select[i]}});
+      lane_split_region = lane_split_region | (split_region_q[i] & {5{lane_select[i]}});
+      lane_tail_region = lane_tail_region | (tail_region_q[i] & {5{lane_select[i]}});
+      lane_cursor = lane_cursor | (cursor_q[i] & {6{lane_select[i]}});
+    end
+  end
 
-  // Read the allocator port
   // Read the allocator port through a one-hot select
   always_comb begin
     alloc_spare = 7'd0;
@@ -129,23 +138,27 @@ module dvdec_block_table (
   assign has_spare = has_spare_q;
 
   // Check that a write is seen at every read port in the next cycle
+  lane_one_hot: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(lane_write) && $onehot0(lane_select));
+
   lane_cursor_visible: assert property (@(posedge clk) disable iff (!rst_n)
-    lane_we && lane_we_cursor && !clear |=> (lane_index != $past(lane_we_index)) ||
-                                            (lane_cursor == $past(lane_wr_cursor)));
+    lane_write != 30'd0 && lane_we_cursor && clear == 5'd0 |=>
+      (($past(lane_write) & lane_select) == 30'd0) || (lane_cursor == $past(lane_wr_cursor)));
   lane_user_visible: assert property (@(posedge clk) disable iff (!rst_n)
-    lane_we && lane_we_user && !clear |=> (lane_index != $past(lane_we_index)) ||
+    lane_write != 30'd0 && lane_we_user && clear == 5'd0 |=>
+      (($past(lane_write) & lane_select) == 30'd0) ||
                                           ((lane_k == $past(lane_wr_k)) &&
                                            (lane_split_bits == $past(lane_wr_split_bits)) &&
                                            (lane_tail_region == $past(lane_wr_tail_region))));
 
   alloc_one_hot: assert property (@(posedge clk) disable iff (!rst_n)
-    alloc_we |-> $onehot(alloc_select));
+    alloc_write != 30'd0 |-> $onehot(alloc_select) && alloc_write == alloc_select);
 
   alloc_visible: assert property (@(posedge clk) disable iff (!rst_n)
-    alloc_we && !clear |=> (alloc_select != $past(alloc_select)) || (alloc_spare == $past(alloc_wr_spare)));
+    alloc_write != 30'd0 && clear == 5'd0 |=> (alloc_select != $past(alloc_select)) || (alloc_spare == $past(alloc_wr_spare)));
 
   alloc_spare_visible: assert property (@(posedge clk) disable iff (!rst_n)
-    alloc_we && !clear |=> (has_spare & $past(alloc_select)) == ($past(alloc_wr_has_spare) ? $past(alloc_select) : 30'd0));
+    alloc_write != 30'd0 && clear == 5'd0 |=> (has_spare & $past(alloc_select)) == ($past(alloc_wr_has_spare) ? $past(alloc_select) : 30'd0));
 
   // Check that every flag matches its count
   for (genvar i = 0; i < 30; i++) begin : g_flag
@@ -154,6 +167,6 @@ module dvdec_block_table (
 
   // Check that the lanes and the allocator never write one donor entry together
   donor_ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
-    !(lane_we && lane_we_donor && alloc_we && alloc_select[lane_we_index]));
+    !(lane_we_donor && (lane_write & alloc_write) != 30'd0));
 
 endmodule

@@ -20,7 +20,7 @@ module dvdec_lane (
   // table read port
   output logic             table_request,
   input  logic             table_grant,
-  output logic [4:0]       table_index,
+  output logic [29:0]      table_select,
   input  logic [6:0]       table_k,
   input  logic [14:0]      table_split_bits,
   input  logic [3:0]       table_split_length,
@@ -32,7 +32,7 @@ module dvdec_lane (
   // table write-back
   output logic             wb_valid,
   input  logic             wb_ready,
-  output logic [4:0]       wb_index,
+  output logic [29:0]      wb_select,
   output logic             wb_user,
   output logic             wb_cursor,
   output logic             wb_donor,
@@ -255,6 +255,8 @@ module dvdec_lane (
   logic [TAG_BITS-1:0]  fetch_tag;
   logic [2:0]           tag_count;
   logic                 pop;
+  logic                 pop_live;
+  logic [TAGS-1:0]      pop_tag;
   logic                 clear_stream;
   logic [1:0]           live;
   logic [TAG_BITS-1:0]  last_tag;
@@ -303,11 +305,35 @@ module dvdec_lane (
   assign head_second = !live[0] && live[1];
   assign head_ready = head_first || head_second;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Copy the pop for each tag of the shift and for the live flags, because
+  // one register would drive the whole queue.
+  logic pop_next;
+
+  assign pop_next = tag_consumed[0] && !pop && !clear_stream;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pop <= 1'b0;
     end else begin
-      pop <= tag_consumed[0] && !pop && !clear_stream;
+      pop <= pop_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_live <= 1'b0;
+    end else begin
+      pop_live <= pop_next;
+    end
+  end
+
+  for (genvar i = 0; i < TAGS; i++) begin : g_pop
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pop_tag[i] <= 1'b0;
+      end else begin
+        pop_tag[i] <= pop_next;
+      end
     end
   end
 
@@ -576,15 +602,9 @@ module dvdec_lane (
   end
 
   // Table read port
+  // The entry to read is decoded on the step into each load state and held
+  // one-hot, so that the table's read select starts at a register.
   assign table_request = (state == LOAD_USER) || (state == LOAD_TAIL) || (state == LOAD_SPLIT);
-
-  always_comb begin
-    case (state)
-      LOAD_TAIL: table_index = tail_region;
-      LOAD_SPLIT: table_index = split_region;
-      default: table_index = user;
-    endcase
-  end
 
   // Table write-back, formed here and sent from registers
   logic        store_valid;
@@ -678,11 +698,12 @@ module dvdec_lane (
   end
 
   // Load the write-back on the first cycle of a write state; it is sent from
-  // the next cycle until the port takes it.
+  // the next cycle until the port takes it. The entry goes out decoded, so
+  // that the table's write enables start at this register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_loaded <= 1'b0;
-      wb_index <= 5'd0;
+      wb_select <= 30'd0;
       wb_user <= 1'b0;
       wb_cursor <= 1'b0;
       wb_donor <= 1'b0;
@@ -700,7 +721,7 @@ module dvdec_lane (
       end
     end else if (store_valid) begin
       store_loaded <= 1'b1;
-      wb_index <= store_index;
+      wb_select <= 30'd1 << store_index;
       wb_user <= store_user;
       wb_cursor <= store_cursor;
       wb_donor <= store_donor;
@@ -776,7 +797,7 @@ module dvdec_lane (
     next_cursor = tag_cursor;
     next_carry = '0;
     for (int i = 0; i < TAGS; i++) begin
-      if (pop) begin
+      if (pop_tag[i]) begin
         if (i < TAGS - 1) begin
           next_valid[i] = tag_valid[i + 1];
           next_region[i] = tag_region[i + 1];
@@ -790,7 +811,7 @@ module dvdec_lane (
         next_carry[i] = tag_carry[i];
       end
     end
-    kept = tag_count - {2'd0, pop};
+    kept = tag_count - {2'd0, pop_live};
     if (grant_valid && !grant_empty && kept < 3'(TAGS)) begin
       next_valid[kept[TAG_BITS-1:0]] = 1'b1;
       next_region[kept[TAG_BITS-1:0]] = grant_region;
@@ -846,8 +867,8 @@ module dvdec_lane (
   always_comb begin
     head_held = prepend ? head - {6'd0, split_length} : head;
     for (int i = 0; i < 2; i++) begin
-      fire_valid[i] = pop ? tag_valid[i + 1] : tag_valid[i];
-      fire_end[i] = pop ? tag_end[i + 1] : tag_end[i];
+      fire_valid[i] = pop_live ? tag_valid[i + 1] : tag_valid[i];
+      fire_end[i] = pop_live ? tag_end[i + 1] : tag_end[i];
       if (grant_valid && !grant_empty && kept == 3'(i)) begin
         fire_valid[i] = 1'b1;
         fire_end[i] = granted_end + {3'd0, grant_length};
@@ -887,6 +908,15 @@ module dvdec_lane (
     live[0] == (tag_valid[0] && !tag_consumed[0]));
   live_second: assert property (@(posedge clk) disable iff (!rst_n)
     live[1] == (tag_valid[1] && !tag_consumed[1]));
+
+  // Check the read select against the entry that the load state names
+  read_select_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    table_request |-> table_select == (30'd1 << ((state == LOAD_TAIL) ? tail_region :
+                                                 (state == LOAD_SPLIT) ? split_region : user)));
+
+  // Check the pop copies
+  pop_copies: assert property (@(posedge clk) disable iff (!rst_n)
+    pop_live == pop && pop_tag == {TAGS{pop}});
 
   // Datapath registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1000,6 +1030,7 @@ module dvdec_lane (
       return_base <= 10'd0;
       error_region <= 5'd0;
       error_length <= 5'd0;
+      table_select <= 30'd0;
       job_done <= 1'b0;
     end else begin
       job_done <= 1'b0;
@@ -1110,6 +1141,7 @@ module dvdec_lane (
           if (next_found) begin
             user <= next_user;
             user_valid <= 1'b1;
+            table_select <= 30'd1 << next_user;
             state <= LOAD_USER;
           end else if (runout) begin
             state <= FLUSH;
@@ -1128,6 +1160,7 @@ module dvdec_lane (
             split_length <= table_split_length;
             split_region <= table_split_region;
             tail_region <= table_tail_region;
+            table_select <= 30'd1 << table_tail_region;
             state <= LOAD_TAIL;
           end
         end
@@ -1135,6 +1168,7 @@ module dvdec_lane (
         LOAD_TAIL: begin
           if (table_grant) begin
             tail_cursor <= table_cursor;
+            table_select <= 30'd1 << split_region;
             if (runout) begin
               state <= RUNOUT_EVENT;
             end else if (split_length != 4'd0) begin

@@ -11,6 +11,8 @@ module dvdec_lane_sched #(
   input  logic                  ev_ready,
   input  logic [479:0]          hdr_bank,
   output logic                  segment_start,
+  output logic                  alloc_clear,
+  output logic [4:0]            table_clear,
   output logic                  segment_end,
   output logic                  busy,
 
@@ -43,6 +45,9 @@ module dvdec_lane_sched #(
   phase_t phase;
 
   logic [4:0]            next_block;
+  logic [4:0]            next_block_next;
+  logic [3:0][4:0]       header_block;
+  logic [4:0]            lane_block;
   logic [4:0]            spill_started;
   logic [4:0]            spill_finished;
   logic                  final_started;
@@ -102,9 +107,11 @@ module dvdec_lane_sched #(
     job_start = '0;
     job_spill = 1'b0;
     job_final = 1'b0;
-    job_block = next_block;
+    job_block = lane_block;
     job_scope = 4'd0;
-    job_header = hdr_bank[16*next_block +: 16];
+    for (int b = 0; b < 16; b++) begin
+      job_header[b] = hdr_bank[16*header_block[b/4] + b];
+    end
     if (phase == DECODE && free_found) begin
       if (next_block != 5'd30) begin
         job_start[free_lane] = 1'b1;
@@ -121,9 +128,80 @@ module dvdec_lane_sched #(
     end
   end
 
-  assign segment_start = phase == CLEAR;
+  // Register the clear strobes from the phase step into CLEAR, one copy per
+  // macroblock of the table and one each for the allocator and the stage,
+  // because a single strobe from the phase decode fans out to every entry.
+  logic clear_next;
+
+  assign clear_next = (phase == IDLE) && seg_valid && ev_ready;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_start <= 1'b0;
+    end else begin
+      segment_start <= clear_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_clear <= 1'b0;
+    end else begin
+      alloc_clear <= clear_next;
+    end
+  end
+
+  for (genvar m = 0; m < 5; m++) begin : g_clear
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        table_clear[m] <= 1'b0;
+      end else begin
+        table_clear[m] <= clear_next;
+      end
+    end
+  end
+
   assign segment_end = phase == FINISH;
   assign busy = phase != IDLE;
+
+  // Step the block counter
+  // Each group of four header bits and the lanes take their own copies of
+  // the counter, because the header multiplexer alone loads it with hundreds
+  // of gates.
+  always_comb begin
+    next_block_next = next_block;
+    if (phase == CLEAR) begin
+      next_block_next = 5'd0;
+    end else if (phase == DECODE && job_start != '0 && !job_spill) begin
+      next_block_next = next_block + 5'd1;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_block <= 5'd0;
+    end else begin
+      next_block <= next_block_next;
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_header
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        header_block[g] <= 5'd0;
+      end else begin
+        header_block[g] <= next_block_next;
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_block <= 5'd0;
+    end else begin
+      lane_block <= next_block_next;
+    end
+  end
 
   // Count the failed blocks in two register steps, per macroblock and then in
   // all. The table is still for at least two cycles before FINISH, because
@@ -156,7 +234,6 @@ module dvdec_lane_sched #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
-      next_block <= 5'd0;
       spill_started <= 5'd0;
       spill_finished <= 5'd0;
       final_started <= 1'b0;
@@ -175,7 +252,6 @@ module dvdec_lane_sched #(
         end
 
         CLEAR: begin
-          next_block <= 5'd0;
           spill_started <= 5'd0;
           spill_finished <= 5'd0;
           final_started <= 1'b0;
@@ -189,11 +265,9 @@ module dvdec_lane_sched #(
             lane_spill[free_lane] <= job_spill;
             lane_final[free_lane] <= job_final;
             lane_macroblock[free_lane] <= spill_macroblock;
-            if (!job_spill) begin
-              next_block <= next_block + 5'd1;
-            end else if (job_final) begin
+            if (job_spill && job_final) begin
               final_started <= 1'b1;
-            end else begin
+            end else if (job_spill) begin
               spill_started[spill_macroblock] <= 1'b1;
             end
           end
@@ -231,5 +305,13 @@ module dvdec_lane_sched #(
       endcase
     end
   end
+
+  // Check the counter copies
+  block_copies: assert property (@(posedge clk) disable iff (!rst_n)
+    header_block == {4{next_block}} && lane_block == next_block);
+
+  // Check the clear copies against the phase
+  clear_copies: assert property (@(posedge clk) disable iff (!rst_n)
+    segment_start == (phase == CLEAR) && alloc_clear == segment_start && table_clear == {5{segment_start}});
 
 endmodule

@@ -37,7 +37,7 @@ module dvdec_spill_alloc #(
   input  logic [6:0]             table_spare,
   input  logic [5:0]             table_cursor,
   input  logic [29:0]            table_has_spare,
-  output logic                   table_we,
+  output logic [29:0]            table_write,
   output logic [6:0]             table_wr_spare,
   output logic                   table_wr_has_spare,
 
@@ -46,6 +46,8 @@ module dvdec_spill_alloc #(
 );
 
   logic        active;
+  logic        active_table;
+  logic        active_next;
   logic [LANE_BITS-1:0] lane;
   logic [5:0]  need;
   logic [2:0]  slots;
@@ -136,7 +138,7 @@ module dvdec_spill_alloc #(
     end
   end
 
-  assign table_select = active ? donor_select : held_select;
+  assign table_select = active_table ? donor_select : held_select;
 
   // Write the donor back on a hop
   assign hop_we = active && !none;
@@ -163,11 +165,14 @@ module dvdec_spill_alloc #(
   assign return_we = !active && held_valid;
   assign return_wr_spare = held_discard ? 7'd0 : (table_spare + held_count);
 
-  assign table_we = hop_we || return_we;
-  assign table_wr_spare = active ? hop_wr_spare : return_wr_spare;
+  // Strobe the written entry one-hot
+  // A donor picked on a hop always has spare bits, so the donor select also
+  // serves as the hop's write strobe.
+  assign table_write = active_table ? donor_select : (held_select & {30{return_we}});
+  assign table_wr_spare = active_table ? hop_wr_spare : return_wr_spare;
 
   // A return always brings bits back, so only the hop needs the compare
-  assign table_wr_has_spare = active ? !take_all : !held_discard;
+  assign table_wr_has_spare = active_table ? !take_all : !held_discard;
 
   always_comb begin
     return_accept = '0;
@@ -209,9 +214,39 @@ module dvdec_spill_alloc #(
   assign hop_gap = first_hop ? 8'd0 : gap_count;
 
   // Track the request being served
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The table port takes its own copy of the active flag, which keeps the
+  // handshake loads off the donor select.
+  always_comb begin
+    active_next = active;
+    if (clear) begin
+      active_next = 1'b0;
+    end else if (active) begin
+      if (last_fragment) begin
+        active_next = 1'b0;
+      end
+    end else if (!return_any && !held_valid && request_any) begin
+      active_next = 1'b1;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
+    end else begin
+      active <= active_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_table <= 1'b0;
+    end else begin
+      active_table <= active_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       lane <= '0;
       need <= 6'd0;
       slots <= 3'd0;
@@ -220,7 +255,6 @@ module dvdec_spill_alloc #(
       gap_count <= 8'd0;
       next_lane <= '0;
     end else if (clear) begin
-      active <= 1'b0;
       first_hop <= 1'b0;
       gap_count <= 8'd0;
     end else begin
@@ -234,11 +268,7 @@ module dvdec_spill_alloc #(
           need <= need_left;
           slots <= slots - 3'd1;
         end
-        if (last_fragment) begin
-          active <= 1'b0;
-        end
       end else if (!return_any && !held_valid && request_any) begin
-        active <= 1'b1;
         lane <= request_lane;
         need <= request_need[request_lane];
         slots <= request_slots[request_lane];
@@ -252,6 +282,12 @@ module dvdec_spill_alloc #(
   // Check that the hops of one request follow each other in consecutive cycles
   hops_back_to_back: assert property (@(posedge clk) disable iff (!rst_n || clear)
     hop_pulse && !last_fragment |=> active && (hop_pulse || none));
+
+  active_copy: assert property (@(posedge clk) disable iff (!rst_n)
+    active_table == active);
+
+  write_strobe: assert property (@(posedge clk) disable iff (!rst_n)
+    table_write == ((hop_we || return_we) ? table_select : 30'd0));
 
   hop_gap_one: assert property (@(posedge clk) disable iff (!rst_n || clear)
     hop_pulse && !first_hop |-> hop_gap == 8'd1);

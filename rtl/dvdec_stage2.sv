@@ -44,6 +44,8 @@ module dvdec_stage2 #(
   assign unused_halves = seg_half ^ ev_half;
 
   logic                  segment_start;
+  logic                  alloc_clear;
+  logic [4:0]            table_clear;
   logic                  segment_end;
   logic [4:0]            error_count;
   logic                  alloc_hop_pulse;
@@ -61,7 +63,8 @@ module dvdec_stage2 #(
   logic                  writer_drained;
 
   // Table ports
-  logic [LANES-1:0][4:0]  lane_index;
+  logic [LANES-1:0][29:0] lane_select;
+  logic [29:0]            read_select;
   logic [LANES-1:0]       read_request;
   logic [LANES-1:0]       read_grant;
   logic                   read_any;
@@ -77,14 +80,15 @@ module dvdec_stage2 #(
   logic [29:0]            alloc_select;
   logic [6:0]             alloc_spare;
   logic [5:0]             alloc_cursor;
-  logic                   alloc_we;
+  logic [29:0]            alloc_write;
   logic [6:0]             alloc_wr_spare;
   logic                   alloc_wr_has_spare;
 
   // Lane write-back requests
   logic [LANES-1:0]       wb_valid;
   logic [LANES-1:0]       wb_ready;
-  logic [LANES-1:0][4:0]  wb_index;
+  logic [LANES-1:0][29:0] wb_select;
+  logic [29:0]            wb_write;
   logic [LANES-1:0]       wb_user;
   logic [LANES-1:0]       wb_cursor;
   logic [LANES-1:0]       wb_donor;
@@ -144,6 +148,8 @@ module dvdec_stage2 #(
     .ev_ready       (ev_ready),
     .hdr_bank       (hdr_bank),
     .segment_start  (segment_start),
+    .alloc_clear    (alloc_clear),
+    .table_clear    (table_clear),
     .segment_end    (segment_end),
     .busy           (busy),
     .status         (status),
@@ -191,8 +197,8 @@ module dvdec_stage2 #(
   dvdec_block_table block_table (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .clear                (segment_start),
-    .lane_index           (lane_index[read_lane]),
+    .clear                (table_clear),
+    .lane_select          (read_select),
     .lane_k               (table_k),
     .lane_split_bits      (table_split_bits),
     .lane_split_length    (table_split_length),
@@ -204,8 +210,7 @@ module dvdec_stage2 #(
     .alloc_cursor         (alloc_cursor),
     .status               (status),
     .has_spare            (has_spare),
-    .lane_we              (wb_any),
-    .lane_we_index        (wb_index[wb_lane]),
+    .lane_write           (wb_write),
     .lane_we_user         (wb_user[wb_lane]),
     .lane_we_cursor       (wb_cursor[wb_lane]),
     .lane_we_donor        (wb_donor[wb_lane]),
@@ -217,7 +222,7 @@ module dvdec_stage2 #(
     .lane_wr_tail_region  (wb_tail_region[wb_lane]),
     .lane_wr_cursor       (wb_cursor_value[wb_lane]),
     .lane_wr_spare        (wb_spare[wb_lane]),
-    .alloc_we             (alloc_we),
+    .alloc_write          (alloc_write),
     .alloc_wr_spare       (alloc_wr_spare),
     .alloc_wr_has_spare   (alloc_wr_has_spare)
   );
@@ -225,7 +230,7 @@ module dvdec_stage2 #(
   dvdec_spill_alloc #(.LANES(LANES)) allocator (
     .clk               (clk),
     .rst_n             (rst_n),
-    .clear             (segment_start),
+    .clear             (alloc_clear),
     .request_valid     (request_valid),
     .request_need      (request_need),
     .request_slots     (request_slots),
@@ -248,7 +253,7 @@ module dvdec_stage2 #(
     .table_spare       (alloc_spare),
     .table_cursor      (alloc_cursor),
     .table_has_spare   (has_spare),
-    .table_we          (alloc_we),
+    .table_write       (alloc_write),
     .table_wr_spare    (alloc_wr_spare),
     .table_wr_has_spare (alloc_wr_has_spare),
     .hop_pulse         (alloc_hop_pulse),
@@ -288,7 +293,7 @@ module dvdec_stage2 #(
       .idle               (lane_idle[l]),
       .table_request      (read_request[l]),
       .table_grant        (read_grant[l]),
-      .table_index        (lane_index[l]),
+      .table_select       (lane_select[l]),
       .table_k            (table_k),
       .table_split_bits   (table_split_bits),
       .table_split_length (table_split_length),
@@ -298,7 +303,7 @@ module dvdec_stage2 #(
       .table_status       (status),
       .wb_valid           (wb_valid[l]),
       .wb_ready           (wb_ready[l]),
-      .wb_index           (wb_index[l]),
+      .wb_select          (wb_select[l]),
       .wb_user            (wb_user[l]),
       .wb_cursor          (wb_cursor[l]),
       .wb_donor           (wb_donor[l]),
@@ -356,6 +361,14 @@ module dvdec_stage2 #(
     end
   end
 
+  // Select the entry of the granted lane
+  always_comb begin
+    read_select = 30'd0;
+    for (int j = 0; j < LANES; j++) begin
+      read_select = read_select | (lane_select[j] & {30{read_grant[j]}});
+    end
+  end
+
   // Share the table write-back port, round robin
   always_comb begin
     wb_any = 1'b0;
@@ -369,6 +382,14 @@ module dvdec_stage2 #(
     wb_ready = '0;
     if (wb_any) begin
       wb_ready[wb_lane] = 1'b1;
+    end
+  end
+
+  // Form the one-hot write strobes from the grant
+  always_comb begin
+    wb_write = 30'd0;
+    for (int j = 0; j < LANES; j++) begin
+      wb_write = wb_write | (wb_select[j] & {30{wb_ready[j]}});
     end
   end
 
