@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock tree: $gates_moved clock gates moved onto their registers"
-detailed_placement
+legalize
 
 # Take the SRAM clock pins off the clock for the tree
 # The SRAMs are clocked about 0.5 ns ahead of the registers to cover their input hold, so their pins
@@ -74,11 +74,12 @@ clock_tree_synthesis \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 50 \
   -distance_between_buffers 200 \
+  -balance_levels \
   -repair_clock_nets \
   -apply_ndr none \
   -dont_use_dummy_load
 join_fences "Clock tree"
-detailed_placement
+legalize
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -90,9 +91,9 @@ set axi_latency [register_latency axi_clk]
 puts [format "Clock tree: register latency clk %.3f ns, axi_clk %.3f ns before balancing" $core_latency $axi_latency]
 set axi_net [[$block findBTerm axi_clk] getNet]
 
-proc delay_axi_clock {stages} {
+proc delay_axi_clock {stages {cell sg13g2_buf_4}} {
   global axi_net block axi_stages
-  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set master [[ord::get_db] findMaster $cell]
   for {set stage 0} {$stage < $stages} {incr stage} {
     set index $axi_stages
     incr axi_stages
@@ -121,12 +122,18 @@ if {$stage_delay < 0.01} {
   error "a delay stage on axi_clk added [format %.3f $stage_delay] ns"
 }
 set axi_latency $latency
-set missing [expr {int(round(($core_latency - $axi_latency) / $stage_delay))}]
+set missing [expr {int(floor(($core_latency - $axi_latency) / $stage_delay)) - 1}]
 if {$missing > 0} {
   set axi_latency [delay_axi_clock $missing]
 }
-while {$axi_latency < $core_latency - $stage_delay / 2.0 && $axi_stages < 40} {
+while {$axi_latency < $core_latency - $stage_delay && $axi_stages < 40} {
   set axi_latency [delay_axi_clock 1]
+}
+
+# Close the rest with small stages
+# A buf_4 stage is about a quarter of a nanosecond, twice the offset that the clock report allows.
+while {$axi_latency < $core_latency - 0.05 && $axi_stages < 60} {
+  set axi_latency [delay_axi_clock 1 sg13g2_buf_1]
 }
 puts [format "Clock tree: %d delay stages of %.3f ns on axi_clk, register latency now %.3f ns" \
   $axi_stages $stage_delay $axi_latency]
@@ -229,7 +236,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {$worst < 0.1} break
 }
 join_fences "Clock tree"
-detailed_placement
+legalize
 
 # Read the constraints again against the built tree
 # Port budgets count from the registers' mean clock arrival, which the SDC takes from the tree once
@@ -243,7 +250,7 @@ report_clock_skew -setup > $build_dir/cts_skew.rpt
 set setup_tns [expr {[info exists ::env(CTS_REPAIR_TNS)] ? $::env(CTS_REPAIR_TNS) : 100}]
 repair_timing -setup -setup_margin 0.0 -repair_tns $setup_tns
 join_fences "Setup repair"
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Repair hold at every corner, on the functional and the scan paths
@@ -252,7 +259,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05
 join_fences "Hold repair"
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -1,11 +1,16 @@
 # Detailed placement
 source flow/common.tcl
+source flow/backend.tcl
 open_design $build_dir/repair.odb
 read_constraints $func_sdc
 set_wires
 
-# Legalize and check
-detailed_placement
+# Legalize, repair setup on the legal positions, and legalize again
+legalize
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -max_utilization 70
+join_fences "Setup repair"
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -55,7 +55,7 @@ repair: place
 	$(call flow_stage,repair,flow/repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/place.odb,$(OPENROAD) -exit flow/repair.tcl,$(FLOW_BUILD)/repair.odb)
 
 dplace: repair
-	$(call flow_stage,detail_place,flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/repair.odb,$(OPENROAD) -exit flow/detail_place.tcl,$(FLOW_BUILD)/detail_place.odb)
+	$(call flow_stage,detail_place,flow/detail_place.tcl flow/backend.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/repair.odb,$(OPENROAD) -exit flow/detail_place.tcl,$(FLOW_BUILD)/detail_place.odb)
 
 floorplan-check: dplace
 	FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb $(OPENROAD) -exit scripts/check_floorplan.tcl

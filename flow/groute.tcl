@@ -29,13 +29,25 @@ set diode sg13g2_antennanp
 repair_antennas $diode -iterations 5 -ratio_margin 20
 join_fences "Antenna repair"
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_antennas.rpt
 check_placement -verbose
 global_connect
 set violations [check_antennas -report_file $build_dir/groute_antennas.rpt]
 
+# Repair hold on the routed estimate, shift paths included
+# The tree stage repaired hold on placement estimates, and the routed wires moved it by up to 0.2 ns.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.03
+join_fences "Hold repair"
+legalize
+global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_hold.rpt
+check_placement -verbose
+
 # Report timing on the routed estimate
+read_constraints $func_sdc
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 5 > $build_dir/groute_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $build_dir/groute_hold.rpt
