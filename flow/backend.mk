@@ -1,8 +1,9 @@
 # Clock tree, routing and stream-out
 
 KLAYOUT ?= klayout
+PYTHON ?= python3
 
-.PHONY: cts groute droute finish gds clock-report
+.PHONY: cts groute droute finish gds clock-report views
 
 cts: dplace
 	$(call flow_stage,cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/detail_place.odb,$(OPENROAD) -exit flow/cts.tcl,$(FLOW_BUILD)/cts.odb)
@@ -27,3 +28,17 @@ clock-report: cts
 	    $(OPENROAD) -exit scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Hand-off views in $(FLOW_BUILD)/views, one corner or mode a session, then their check
+# tests/cases/views_bad.sh spoils copies of the views (an empty model, a wider abstract, a model
+# without rst_n) and passes only when the check fails on each.
+VIEW_DIR := $(FLOW_BUILD)/views
+
+views: finish gds
+	$(call flow_stage,views_slow,flow/views_corner.tcl $(FLOW_COMMON) constraints/dvdec_func.sdc $(FLOW_BUILD)/final.odb,VIEW_CORNER=slow $(OPENROAD) -exit flow/views_corner.tcl,$(VIEW_DIR)/dvdec_slow.lib)
+	$(call flow_stage,views_fast,flow/views_corner.tcl $(FLOW_COMMON) constraints/dvdec_func.sdc $(FLOW_BUILD)/final.odb,VIEW_CORNER=fast $(OPENROAD) -exit flow/views_corner.tcl,$(VIEW_DIR)/dvdec_fast.lib)
+	$(call flow_stage,views_func,flow/views_mode.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/final.odb $(VIEW_DIR)/dvdec_slow.spef $(VIEW_DIR)/dvdec_fast.spef,VIEW_MODE=func $(OPENROAD) -exit flow/views_mode.tcl,$(VIEW_DIR)/dvdec_func.sdc)
+	$(call flow_stage,views_shift,flow/views_mode.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/final.odb $(VIEW_DIR)/dvdec_slow.spef $(VIEW_DIR)/dvdec_fast.spef,VIEW_MODE=shift $(OPENROAD) -exit flow/views_mode.tcl,$(VIEW_DIR)/dvdec_shift.sdc)
+	$(call flow_stage,views_layout,flow/views.tcl $(FLOW_COMMON) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v,$(OPENROAD) -exit flow/views.tcl,$(VIEW_DIR)/dvdec.lef)
+	$(PYTHON) scripts/check_views.py $(VIEW_DIR) $(FLOW_BUILD)/final.def
+	tests/cases/views_bad.sh $(FLOW_BUILD)

@@ -1,0 +1,57 @@
+# Timing and parasitic views at one corner
+# Run as: VIEW_CORNER=slow openroad -exit flow/views_corner.tcl
+source flow/common.tcl
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+if {$corner ni $corner_names} {
+  error "VIEW_CORNER must be one of $corner_names, not '$corner'"
+}
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+# Open the finished block with this corner's libraries alone
+# With both corners loaded, the fast model takes the slow corner's clock-to-output and hides hold
+# misses at the top, so each corner gets a session of its own.
+set_thread_count [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS) : 4}]
+read_db $build_dir/final.odb
+define_corners $corner
+foreach lib [corner_libs $corner] {
+  read_liberty -corner $corner $lib
+}
+
+# Extract the wires with the kit's rules
+# The kit's rules hold a single process model, so both corners get the same wire values.
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Write the wires and time with them
+# write_spef only warns when nothing was extracted, so an earlier file is removed first.
+set spef $view_dir/${design}_$corner.spef
+file delete $spef
+write_spef $spef
+if {![file exists $spef]} {
+  error "no wires extracted from $build_dir/final.odb"
+}
+read_spef -corner $corner $spef
+
+# Copy the functional mode without its driving cells
+# write_timing_model would count the driving cell into every arc, so the model's copy leaves it out.
+set source [open $func_sdc]
+set text [read $source]
+close $source
+regsub -all -line {^\s*set_driving_cell\M.*$} $text "" text
+if {[string match *set_driving_cell* $text]} {
+  error "$func_sdc: a set_driving_cell is left in the model's constraints"
+}
+set model_sdc $build_dir/views_model_$corner.sdc
+set output [open $model_sdc w]
+puts -nonewline $output $text
+close $output
+
+# Read the model's constraints against the built tree
+set ::clock_tree_built 1
+read_constraints $model_sdc
+
+# Write the model
+write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
+  $view_dir/${design}_$corner.lib
+puts "Views: wrote $view_dir/${design}_$corner.lib and $view_dir/${design}_$corner.spef"
