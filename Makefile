@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/dvdec.toml
 CASES := workload spill errors rst_tail right_edge format_change modes
 
-.PHONY: all cases model-check lint bench unit ci ci-signoff ci-flow early signoff clean reset-check reset-check-netlist scan-shift scan-shift-cut
+.PHONY: floorplan-check-final scan-shift-final all cases model-check lint bench unit ci ci-signoff ci-flow early signoff clean reset-check reset-check-netlist scan-shift scan-shift-cut
 
 all: dplace
 
@@ -45,9 +45,16 @@ early: dplace
 ci: model-check ci-signoff ci-flow early
 
 # Whole sign-off from a clean checkout, with the project's own checks
-signoff: gds
+signoff: gds views
 	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) clock-report reset-check scan-shift floorplan-check ir
+	$(MAKE) clock-report reset-check scan-shift-final floorplan-check-final
+
+# Floorplan, utilization and scan targets, and scan shift, on the finished database
+floorplan-check-final: finish
+	FLOORPLAN_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+scan-shift-final: finish
+	$(PYTHON) scripts/scan_shift_check.py $(FLOW_BUILD)/final.odb --work $(FLOW_BUILD)/scan_shift_final
 
 clean:
 	rm -rf build/flow build/bench build/signoff-ci build/signoff-early

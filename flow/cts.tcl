@@ -99,7 +99,7 @@ proc delay_axi_clock {stages {cell sg13g2_buf_4}} {
     incr axi_stages
     set loads [lmap iterm [$axi_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     set buffer [odb::dbInst_create $block $master axi_clk_delay_$index]
-    set net [odb::dbNet_create $block axi_clk_delay_$index]
+    set net [odb::dbNet_create $block axi_clk_delay_${index}_net]
     $net setSigType CLOCK
     foreach iterm $loads {
       $iterm disconnect
