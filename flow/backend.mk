@@ -1,6 +1,11 @@
 # Clock tree, routing and stream-out
 
 KLAYOUT ?= klayout
+
+# Thread counts, pinned because the router's result depends on them
+STAGE_THREADS ?= 8
+ROUTE_THREADS ?= 8
+export STAGE_THREADS ROUTE_THREADS
 PYTHON ?= python3
 
 .PHONY: cts groute droute finish gds clock-report views

@@ -47,10 +47,12 @@ proc slack_figures {} {
 # Legalize with the table's fence lifted
 # Inside an exclusive region the detailed placer refills the whole fence after a few changes: with
 # 997 buffers resized, 4,830 table cells moved by more than 20 um (up to 189 um) and setup lost
-# 1.1 ns, against 3 cells and 0.1 ns with the fence lifted. The fence is set again afterwards around
-# the cells that then lie inside it.
+# 1.1 ns, against 3 cells and 0.1 ns with the fence lifted. The fence is then set again row by
+# row, each row's edges moved to the nearer side of any cell that they would cut, and takes the
+# cells that lie inside it.
 proc legalize {} {
   set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set fences {}
   foreach region [$block getRegions] {
     set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
@@ -64,12 +66,37 @@ proc legalize {} {
     odb::dbRegion_destroy $region
   }
   detailed_placement
+
   foreach fence $fences {
     lassign $fence name type boxes
+    set rows {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      for {set y $y0} {$y + $row_height <= $y1} {incr y $row_height} {
+        dict set rows $y [list $x0 $x1]
+      }
+    }
+    foreach inst [$block getInsts] {
+      set bbox [$inst getBBox]
+      set y [$bbox yMin]
+      if {![dict exists $rows $y]} continue
+      lassign [dict get $rows $y] left right
+      set low [$bbox xMin]
+      set high [$bbox xMax]
+      set centre [expr {($low + $high) / 2}]
+      if {$low < $left && $high > $left} {
+        set left [expr {$centre >= $left ? $low : $high}]
+      }
+      if {$low < $right && $high > $right} {
+        set right [expr {$centre < $right ? $high : $low}]
+      }
+      dict set rows $y [list $left $right]
+    }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType $type
-    foreach box $boxes {
-      odb::dbBox_create $region {*}$box
+    dict for {y edges} $rows {
+      lassign $edges left right
+      odb::dbBox_create $region $left $y $right [expr {$y + $row_height}]
     }
     odb::dbGroup_create $region $name
   }

@@ -2,6 +2,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 open_design $build_dir/detail_place.odb
+set_thread_count [expr {[info exists ::env(STAGE_THREADS)] ? $::env(STAGE_THREADS) : 4}]
 read_constraints $func_sdc
 set_wires
 set block [ord::get_db_block]
@@ -258,6 +259,9 @@ estimate_parasitics -placement
 # same hold analysis. Shift mode clocks both pins in phase, as their aligned rising edges are here.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05
+
+# Repair the slew that hold buffers leave on SRAM inputs, whose limit is 0.6 ns
+repair_design -slew_margin 20 -cap_margin 20
 join_fences "Hold repair"
 legalize
 optimize_mirroring

@@ -2,6 +2,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 open_design $build_dir/cts.odb
+set_thread_count [expr {[info exists ::env(STAGE_THREADS)] ? $::env(STAGE_THREADS) : 4}]
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_wires
@@ -41,6 +42,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.03
+repair_design -slew_margin 20 -cap_margin 20
 join_fences "Hold repair"
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_hold.rpt
