@@ -30,8 +30,12 @@ lint:
 bench:
 	tb/run.sh
 
+UNIT_BUILD ?= build/unit
+
 unit:
-	tb/unit/io_run.sh
+	tb/unit/core_run.sh $(UNIT_BUILD)/core
+	tb/unit/io_run.sh $(UNIT_BUILD)/io
+	tests/cases/stage2_bad.sh
 
 # Checks that CI runs on every landing
 ci-signoff:
@@ -42,7 +46,7 @@ ci-flow: floorplan-check
 early: dplace
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/detail_place.odb --out build/signoff-early
 
-ci: model-check ci-signoff ci-flow early
+ci: model-check unit ci-signoff ci-flow early
 
 # Whole sign-off from a clean checkout, with the project's own checks
 signoff: gds views

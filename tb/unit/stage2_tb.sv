@@ -3,8 +3,7 @@
 module stage2_tb;
 
   parameter int LANES = 4;
-  parameter int SEGMENTS = 156;
-  parameter string VECTORS = "vectors.hex";
+  parameter int MAX_SEGMENTS = 400;
   parameter int TIMEOUT = 20000;
 
   localparam int RECORD = 100 + 30 + 256 + 1;
@@ -30,7 +29,7 @@ module stage2_tb;
   logic [7:0]   hop_gap;
   logic         busy;
 
-  logic [127:0] vectors [SEGMENTS * RECORD];
+  logic [127:0] vectors [MAX_SEGMENTS * RECORD];
   logic [31:0]  segment_buffer [100];
   logic [63:0]  image_data [256];
   logic [63:0]  image_mask [256];
@@ -108,9 +107,30 @@ module stage2_tb;
   int base;
   int mismatches;
   int error_count;
+  int error_reports;
+  int segments;
+  string vectors_file;
+
+  // Take the codeword-error count on its own valid, which follows seg_done by a cycle
+  task automatic sample_error_count;
+    @(posedge clk);
+    #0.1;
+    if (cw_err_valid) begin
+      error_count = int'(cw_err_count);
+      error_reports++;
+    end
+  endtask
 
   initial begin
-    $readmemh(VECTORS, vectors);
+    if (!$value$plusargs("vectors=%s", vectors_file) || !$value$plusargs("segments=%d", segments)) begin
+      $display("FAIL stage2_tb: +vectors and +segments are needed");
+      $finish;
+    end
+    if (segments < 1 || segments > MAX_SEGMENTS) begin
+      $display("FAIL stage2_tb: %0d segments, 1 to %0d allowed", segments, MAX_SEGMENTS);
+      $finish;
+    end
+    $readmemh(vectors_file, vectors);
     seg_valid = 1'b0;
     overlaps = 0;
     hops = 0;
@@ -123,7 +143,7 @@ module stage2_tb;
     rst_n = 1'b1;
     repeat (2) @(posedge clk);
 
-    for (int s = 0; s < SEGMENTS; s++) begin
+    for (int s = 0; s < segments; s++) begin
       // load the segment
       base = s * RECORD;
       for (int w = 0; w < 100; w++) begin
@@ -143,17 +163,14 @@ module stage2_tb;
       seg_valid = 1'b1;
       cycles = 0;
       error_count = -1;
+      error_reports = 0;
       while (!seg_done && cycles < TIMEOUT) begin
-        @(posedge clk);
-        #0.1;
+        sample_error_count();
         cycles++;
-        if (cw_err_valid) begin
-          error_count = int'(cw_err_count);
-        end
       end
       @(negedge clk);
       seg_valid = 1'b0;
-      repeat (2) @(posedge clk);
+      repeat (3) sample_error_count();
 
       // compare the image
       mismatches = 0;
@@ -170,6 +187,10 @@ module stage2_tb;
       end
       if (cycles >= TIMEOUT) begin
         $display("stage2_tb: segment %0d timed out", s);
+        mismatches++;
+      end
+      if (error_reports != 1) begin
+        $display("stage2_tb: segment %0d: %0d codeword-error reports, expected 1", s, error_reports);
         mismatches++;
       end
       if (error_count != int'(vectors[base + 386][7:0])) begin
@@ -195,9 +216,13 @@ module stage2_tb;
     end
 
     $display("stage2_tb: LANES=%0d, mean %0d cycles per segment, worst %0d", LANES,
-             total_cycles / SEGMENTS, worst_cycles);
+             total_cycles / segments, worst_cycles);
     $display("stage2_tb: %0d allocator hops, widest gap within a request %0d", hops, widest_gap);
-    $display("%0d passed, %0d failed", passed, failed);
+    if (failed == 0 && passed == segments) begin
+      $display("PASS stage2_tb: %0d segments", passed);
+    end else begin
+      $display("FAIL stage2_tb: %0d passed, %0d failed", passed, failed);
+    end
     $finish;
   end
 

@@ -1,0 +1,91 @@
+#!/bin/sh
+# Build and run the stage and register unit testbenches with Verilator.
+# Usage: tb/unit/core_run.sh [build folder], from the top of the checkout.
+set -e
+
+out=${1:-build/core}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+kit_sram="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+failed=0
+
+build() {
+    name=$1
+    top=$2
+    shift 2
+    echo "core_run: building $name"
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
+        --timescale 1ns/1ps --top-module "$top" -DFUNCTIONAL "$@" \
+        --Mdir "$out/$name" -o "$name" \
+        $kit_sram tb/models/*.v rtl/*.sv "tb/unit/$top.sv" > "$out/$name.build.log" 2>&1; then
+        grep "%Error" "$out/$name.build.log" | head -5
+        echo "FAIL $name build (see $out/$name.build.log)"
+        failed=1
+    fi
+}
+
+# A run passes on a PASS line with no FAIL or ERROR line, within two minutes
+run() {
+    test_name=$1
+    shift
+    log="$out/$test_name.log"
+    if timeout 120 "$@" > "$log" 2>&1 && grep -q "^PASS" "$log" && ! grep -qE "^(FAIL|ERROR)" "$log"; then
+        echo "$(grep "^PASS" "$log") $test_name"
+    else
+        grep -E "^(FAIL|ERROR)" "$log" | head -5
+        echo "FAIL $test_name (see $log)"
+        failed=1
+    fi
+}
+
+# Build the short benches without C++ optimization, and keep the inverse DCT
+# bench's loops and tasks rolled, because unrolled they take minutes to compile
+quick="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+build idct idct_tb --unroll-count 1 -fno-inline -MAKEFLAGS "$quick"
+build regs regs_tb -MAKEFLAGS "$quick"
+build stage2 stage2_tb -GLANES=3
+build stage3 stage3_tb
+
+# Check the inverse DCT against the formula and the model's matrices
+echo "core_run: inverse DCT"
+python3 -c "
+from model import dv_tables
+for matrix in (dv_tables.M8, dv_tables.M248):
+    for row in matrix:
+        for value in row:
+            print('%04x' % (value & 0xffff))
+" > "$out/idct_tables.hex"
+run idct "$out/idct/idct" +tables="$out/idct_tables.hex"
+
+echo "core_run: register block"
+run regs "$out/regs/regs"
+
+# Decode the case segments and the damaged, noise and tight ones in stage 2
+echo "core_run: stage 2"
+python3 tb/unit/stage2_vectors.py --out "$out/stage2.hex"
+segments=$(wc -l < "$out/stage2.hex.names")
+run stage2 "$out/stage2/stage2" +vectors="$out/stage2.hex" +segments="$segments"
+
+# Run stage 3 on the model's event store images, with and without tile stalls
+echo "core_run: stage 3"
+python3 tb/unit/io_vectors.py stream "$out/mixed" --seed 1
+cases="$out/mixed"
+for file in tests/cases/*.in; do
+    cases="$cases ${file%.in}"
+done
+python3 tb/unit/stage3_vectors.py --out "$out/stage3_vectors" $cases
+for case in $cases; do
+    name=$(basename "$case")
+    vectors=$out/stage3_vectors/$name
+    images="+events=$vectors.events +descriptors=$vectors.descriptor"
+    images="$images +coefficients=$vectors.coefficients +tiles=$vectors.tiles +segments=$(cat "$vectors.segments")"
+    run "stage3_$name" "$out/stage3/stage3" $images
+    run "stage3_${name}_stall" "$out/stage3/stage3" $images +tile_stall=30
+done
+
+if [ "$failed" -ne 0 ]; then
+    echo "core_run: FAIL"
+    exit 1
+fi
+echo "core_run: PASS"
