@@ -283,10 +283,10 @@ The die is a 1.6:1 rectangle whose core gives 52% utilization at floorplan, coun
 cells after scan replacement and macros. The four 256x64 SRAMs are 784.5 by 118.8 um and the
 two 256x32 SRAMs 416.6 by 118.8 um, 0.47 mm2 in all. The plan estimated 0.69 mm2 of cells,
 which would give a core of (0.69 + 0.47) / 0.52 = 2.23 mm2, about 1,890 by 1,180 um. The
-floorplan script derives the core from the synthesized scan netlist instead. At commit 2f9d4ee
-the scan netlist holds 1.41 mm2 of cells, so the core is (1.41 + 0.47) / 0.52 = 3.61 mm2,
-rounded up to the rows and sites as 2,417.28 by 1,500.66 um (51.8%), inside a die of 2,437.44
-by 1,523.34 um. The figure is fixed at RTL freeze, which has not been declared.
+floorplan script derives the core from the synthesized scan netlist instead. At RTL freeze
+(below) the scan netlist holds 1.39 mm2 of cells, so the core is (1.39 + 0.47) / 0.52 = 3.57 mm2,
+rounded up to the rows and sites as 2,399.04 by 1,489.32 um (52.0%), inside a die of 2,419.20
+by 1,512.00 um. These are the block's fixed outline and core.
 
 - North row: event stores A and B, flush with the north edge, pins facing south.
 - South row: tile buffers A (west) and B (east) above a port strip about 100 um tall, pins
@@ -294,7 +294,10 @@ by 1,523.34 um. The figure is fixed at RTL freeze, which has not been declared.
 - Segment buffers: stacked back to back against the west edge at mid-height, the upper one in
   FS with its pins facing north and the lower one in N with its pins facing south.
 - Centre: the block-state table in a fenced region between the lanes (west, east and south)
-  and the allocator (north). The event writer lies under the event-store pins.
+  and the allocator (north). The event writer lies under the event-store pins. Global
+  placement keeps the table inside the fence. Legalization lifts the fence and sets it again
+  row by row around the cells inside it, because the detailed placer otherwise reshuffles the
+  whole fence after each repair.
 - East: dequantizer, weighting, coefficient banks and inverse DCT from north to south, the
   deshuffler near the centre gap, and the register block at mid-height on the east edge.
 
@@ -325,9 +328,18 @@ Size
 ``LANES`` (3 to 6) is set from the first synthesis to land nearest 32,000 placed cells. The
 first synthesis gave about 91,000 cells without mapping buffers at four lanes and 82,000 at
 three, so ``LANES`` is 3. Stage 3 binds the rate at about 550 to 575 cycles a segment with three
-lanes as with four. The size is about three times the plan's estimate, because the VLC lanes
-and the block-state table, the inverse DCT and the coefficient banks each came out two to four
-times their estimates. The run records under ``runs/`` give the figures.
+lanes as with four. Mapping with ABC's ``&nf`` brought the synthesized netlist to 65,272 cells,
+and the placed design holds about 80,000 with repair buffers. That is about two and a half
+times the plan's estimate, because the VLC lanes and the block-state table, the inverse DCT and
+the coefficient banks each came out two to four times their estimates. The run records under
+``runs/`` give the figures.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3d48a44, the RTL of the first full pass to GDS. From here an RTL
+change needs a reason from a report, a review finding or a failing test, and the record of the
+run that shows it. The die and core are those given under Floorplan.
 
 Verification
 ------------

@@ -58,3 +58,13 @@ run is in the file named in the last column.
      - 100,120
      - 1,523,472
      - first_route.rst
+   * - &nf mapping, buffer resizing, fence lifted, stage-2 fanout RTL (6a67750)
+     - detailed placement
+     - -1.89
+     - -783
+     - -0.21 (ideal clocks)
+     - not run
+     - not run
+     - 79,968
+     - 1,553,591
+     - mapping_and_repair.rst
