@@ -8,7 +8,7 @@ ROUTE_THREADS ?= 8
 export STAGE_THREADS ROUTE_THREADS
 PYTHON ?= python3
 
-.PHONY: cts groute droute finish gds clock-report views
+.PHONY: cts groute droute eco finish gds clock-report views
 
 cts: dplace
 	$(call flow_stage,cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/detail_place.odb,$(OPENROAD) -exit flow/cts.tcl,$(FLOW_BUILD)/cts.odb)
@@ -21,6 +21,12 @@ droute: groute
 
 finish: droute
 	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/droute.odb,$(OPENROAD) -exit flow/finish.tcl,$(FLOW_BUILD)/final.odb)
+
+# Repair slew, load and setup on the extracted wires, and route the touched nets again
+# Not yet in the chain to finish: its first run stopped in detailed routing on non-orthogonal
+# wires (DRT-1010), see runs/first_full_pass.rst.
+eco: droute
+	$(call flow_stage,eco,flow/eco.tcl flow/backend.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/droute.odb,$(OPENROAD) -exit flow/eco.tcl,$(FLOW_BUILD)/eco.odb)
 
 gds: finish
 	$(call flow_stage,gds,flow/gds.py $(FLOW_BUILD)/final.def,$(KLAYOUT) -b -r flow/gds.py -rd build_dir=$(FLOW_BUILD),$(FLOW_BUILD)/final.gds)
