@@ -95,7 +95,13 @@ print("Cells: %d placed, peak density %.2f over %.0f by %.0f um" % (
     len(cells), density.max(), window_x * bin_x_um, window_y * bin_y_um))
 
 # Find the table fence, supply straps and pins
-fences = [box for region in block.getRegions() for box in region.getBoundaries()]
+# A fence set again row by row has a box a row, so draw the outline of each region
+fences = []
+for region in block.getRegions():
+    boxes = region.getBoundaries()
+    if boxes:
+        fences.append(odb.Rect(min(box.xMin() for box in boxes), min(box.yMin() for box in boxes),
+                               max(box.xMax() for box in boxes), max(box.yMax() for box in boxes)))
 straps = []
 for name in ("VDD", "VSS"):
     net = block.findNet(name)

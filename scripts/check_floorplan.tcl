@@ -45,6 +45,7 @@ set placed_cells 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -249,6 +250,8 @@ if {$centre_pin < 0} {
 
 # Routing layers in use
 puts "Checking routing layers"
+# Decode signal wires step by step, since a routed dbWire gives no list of shapes
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
@@ -260,8 +263,9 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} {
+    $decoder begin [$net getWire]
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {[[$decoder getLayer] getRoutingLevel] > 5} {
         fail "[$net getName] is routed above Metal5"
         break
       }
