@@ -47,3 +47,32 @@ The block's supply pins are its TopMetal1 straps. TopMetal2 is left free for the
 which must connect to every TopMetal1 strap. The block keeps its static drop within 3% of the
 supply on each rail, measured from its TopMetal1 pins. The chip's own drop down to those pins
 adds to that figure, so the chip's grid must be designed to the chip's total budget less 3%.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the finished block to ``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``dvdec.gds``
+     - the layout, streamed with KLayout from the final database
+   * - ``dvdec.lef``
+     - the abstract: pins on Metal3 and Metal4, supply pins on TopMetal1, obstructions up
+       to TopMetal1
+   * - ``dvdec.v``
+     - the final netlist without fill cells
+   * - ``dvdec_slow.lib``, ``dvdec_fast.lib``
+     - timing models of ``func`` mode, each written with only its own corner loaded
+   * - ``dvdec_slow.spef``, ``dvdec_fast.spef``
+     - the extracted wires. The kit's extraction rules hold one process model, so both files
+       carry the same values.
+   * - ``dvdec_func.sdc``, ``dvdec_shift.sdc``
+     - the block's constraints for each mode, as written after the clock tree, standing alone
+
+The timing models leave out the input driver, so your top-level constraints must set it. The
+mode constraints name registers of this netlist and are valid for it only.
