@@ -68,3 +68,13 @@ run is in the file named in the last column.
      - 79,968
      - 1,553,591
      - mapping_and_repair.rst
+   * - first full pass, frozen RTL (flow 6a67750, sign-off 0c0b2db)
+     - GDS, whole sign-off run
+     - -2.66 (sign-off, extracted)
+     - -2,141
+     - met (fast, extracted)
+     - 0
+     - 0 router violations
+     - 83,253
+     - 1,645,485
+     - first_full_pass.rst
