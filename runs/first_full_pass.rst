@@ -101,8 +101,7 @@ Sign-off
        (``signoff run signoff/dvdec.toml --only structure,crossings``)
    * - drc
      - fail
-     - 130 NW.b1, 2,612 M5.b and 1,298 M2.b in the decks that had finished; one deck was still
-       running after an hour when this record was written
+     - 2,530 M5.b; density not checked; 83 minutes
    * - frozen, rebuilt
      - not applicable
      - nothing frozen, no rebuilt view listed
@@ -115,12 +114,16 @@ nets that the global-route estimate did not show as long. The same nets make the
 capacitance misses of ``electrical``. One clock pin (``stage3.deshuffle.tb_addr[1]_reg``) has
 a slew of 154 ps at the typical corner against 150 ps.
 
-The DRC misses lie in three places. NW.b1 wants 1.8 um of PWell between NWell regions of
-different nets, and the two segment-buffer SRAMs, stacked back to back at the west edge, leave
-1.66 um along their common edge. M2.b marks Metal2 shapes 0.05 um apart at the same stack's
-edges. M5.b marks the Metal5 straps where the macro grid over the north SRAMs meets the core
-grid. Each needs a floorplan or grid change: a gap between the stacked SRAMs and straps that end
-clear of each other.
+The DRC check counts 2,530 M5.b markers (Metal5 closer than 0.21 um), at the Metal5 straps
+where the macro grid over the north SRAMs meets the core grid, about 0.18 um apart. The straps
+must end clear of each other. The deck's raw output also holds 130 NW.b1 markers (1.8 um of
+PWell wanted between NWell regions of different nets) and 1,298 M2.b markers along the two
+segment-buffer SRAMs, which stand back to back at the west edge. The check leaves those to the
+SRAMs, which it treats as black boxes, but a gap between the stacked SRAMs would remove them.
+
+The run ends ``SIGNOFF FAIL dvdec (not signed off): 22 passed; failed: rtl, structure,
+crossings, drc, slack, clocks, electrical``, with 140.7 mW of power on the workload at 7.0 ns
+and the smallest hold slack 3.7 ps. Its figures are in ``runs/signoff.csv``.
 
 ``structure`` fails on 14 constant outputs and 28 unread inputs (AXI address bits 1:0 and the
 protection inputs among them, and unused read-data bits) that are constant or unread by design
