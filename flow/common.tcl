@@ -174,3 +174,65 @@ proc set_wires {} {
     set_dont_use [get_lib_cells */$cell]
   }
 }
+
+# Remove chains of rebuffers left in series by setup repair
+# On paths that it cannot close, repair_timing strings up to 50 rebuffers one after another inside
+# a few tens of microns, 0.1 ns each. Every buffer of a chain of three or more is removed except
+# the first, which drives from the original gate. remove_buffers strips every buffer in the design
+# when given a name that matches nothing, so the names are checked first.
+proc remove_rebuffer_chains {stage} {
+  set block [ord::get_db_block]
+  set rebuffers [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set rebuffers [$inst getName] $inst
+    }
+  }
+  set next [dict create]
+  set previous [dict create]
+  dict for {name inst} $rebuffers {
+    set net [[$inst findITerm X] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != 1 || [llength [$net getBTerms]] != 0} continue
+    set sink [[lindex $sinks 0] getInst]
+    if {[dict exists $rebuffers [$sink getName]]} {
+      dict set next $name [$sink getName]
+      dict set previous [$sink getName] $name
+    }
+  }
+  set names {}
+  set chains 0
+  foreach name [dict keys $next] {
+    if {[dict exists $previous $name]} continue
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= 3} {
+      incr chains
+      foreach member [lrange $chain 1 end] {
+        lappend names [string map {"\\" ""} $member]
+      }
+    }
+  }
+  puts "$stage: [dict size $rebuffers] rebuffers, $chains chains of three or more"
+  if {[llength $names] == 0} {
+    return 0
+  }
+  if {[llength [get_cells $names]] != [llength $names]} {
+    error "$stage: rebuffer names do not match their cells"
+  }
+  set before [llength [$block getInsts]]
+  remove_buffers {*}$names
+  set removed [expr {$before - [llength [$block getInsts]]}]
+  if {$removed != [llength $names]} {
+    error "$stage: removed $removed buffers for [llength $names] rebuffers"
+  }
+  puts "$stage: removed $removed rebuffers"
+  return $removed
+}

@@ -9,6 +9,7 @@ set_wires
 legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -max_utilization 70
+remove_rebuffer_chains "Detailed placement"
 join_fences "Setup repair"
 legalize
 optimize_mirroring

@@ -36,11 +36,12 @@ set tns_before [sta::total_negative_slack -max -corner slow]
 report_setup "before setup repair"
 
 # Repair setup with a small margin for the wire estimates, capping buffers at a tenth of the cells
-# On paths that it cannot close, repair_timing leaves chains of up to 50 rebuffers in series. They are
-# kept, because removing them and repairing the nets again made the lanes 5 ns slower.
 set setup_margin 0.1
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 10 -max_utilization 70
 report_setup "after setup repair"
+remove_rebuffer_chains Repair
+estimate_parasitics -placement
+report_setup "after removing rebuffer chains"
 
 # Resize the buffers on failing paths
 # repair_timing leaves most fanout buffers at buf_2, whose 0.3 to 0.5 ns a level add up to 2 ns

@@ -16,8 +16,13 @@ module dvdec_block_table (
 
   // allocator read port
   input  logic [29:0]            alloc_select,
+  input  logic [5:0]             alloc_need,
   output logic [6:0]             alloc_spare,
   output logic [5:0]             alloc_cursor,
+  output logic                   alloc_take_all,
+  output logic                   alloc_exact,
+  output logic [6:0]             alloc_left,
+  output logic [5:0]             alloc_need_left,
 
   // whole-table views
   output logic [29:0][1:0]       status,
@@ -39,6 +44,7 @@ module dvdec_block_table (
 
   // allocator write port (hop, return or discard, one-hot)
   input  logic [29:0]            alloc_write,
+  input  logic                   alloc_hop,
   input  logic [6:0]             alloc_wr_spare,
   input  logic                   alloc_wr_has_spare
 );
@@ -56,6 +62,24 @@ module dvdec_block_table (
   // count only and the allocator finds the pointer from the area's end.
   logic [29:0][6:0]  spare_q;
   logic [29:0]       has_spare_q;
+
+  // Compare every entry's spare count with the request's need
+  // Each entry works out what a hop would leave in it while the allocator
+  // still searches for the donor, so that the one-cycle hop loop holds only
+  // the search, a one-hot select and the write strobe.
+  logic [29:0]       take_all;
+  logic [29:0]       exact;
+  logic [29:0][6:0]  left;
+  logic [29:0][5:0]  need_left;
+
+  always_comb begin
+    for (int i = 0; i < 30; i++) begin
+      take_all[i] = spare_q[i] <= {1'b0, alloc_need};
+      exact[i] = spare_q[i] == {1'b0, alloc_need};
+      left[i] = take_all[i] ? 7'd0 : (spare_q[i] - {1'b0, alloc_need});
+      need_left[i] = take_all[i] ? (alloc_need - spare_q[i][5:0]) : 6'd0;
+    end
+  end
 
   // Write the entries
   // The allocator's port owns the spare count after pass 1 and the lanes
@@ -97,7 +121,10 @@ module dvdec_block_table (
               has_spare_q[i] <= lane_wr_spare != 7'd0;
             end
           end
-          if (alloc_write[i]) begin
+          if (alloc_write[i] && alloc_hop) begin
+            spare_q[i] <= left[i];
+            has_spare_q[i] <= !take_all[i];
+          end else if (alloc_write[i]) begin
             spare_q[i] <= alloc_wr_spare;
             has_spare_q[i] <= alloc_wr_has_spare;
           end
@@ -128,9 +155,17 @@ module dvdec_block_table (
   always_comb begin
     alloc_spare = 7'd0;
     alloc_cursor = 6'd0;
+    alloc_take_all = 1'b0;
+    alloc_exact = 1'b0;
+    alloc_left = 7'd0;
+    alloc_need_left = 6'd0;
     for (int i = 0; i < 30; i++) begin
       alloc_spare = alloc_spare | (spare_q[i] & {7{alloc_select[i]}});
       alloc_cursor = alloc_cursor | (cursor_q[i] & {6{alloc_select[i]}});
+      alloc_take_all = alloc_take_all | (take_all[i] & alloc_select[i]);
+      alloc_exact = alloc_exact | (exact[i] & alloc_select[i]);
+      alloc_left = alloc_left | (left[i] & {7{alloc_select[i]}});
+      alloc_need_left = alloc_need_left | (need_left[i] & {6{alloc_select[i]}});
     end
   end
 
@@ -155,10 +190,12 @@ module dvdec_block_table (
     alloc_write != 30'd0 |-> $onehot(alloc_select) && alloc_write == alloc_select);
 
   alloc_visible: assert property (@(posedge clk) disable iff (!rst_n)
-    alloc_write != 30'd0 && clear == 5'd0 |=> (alloc_select != $past(alloc_select)) || (alloc_spare == $past(alloc_wr_spare)));
+    alloc_write != 30'd0 && clear == 5'd0 |=> (alloc_select != $past(alloc_select)) ||
+                                             (alloc_spare == ($past(alloc_hop) ? $past(alloc_left) : $past(alloc_wr_spare))));
 
   alloc_spare_visible: assert property (@(posedge clk) disable iff (!rst_n)
-    alloc_write != 30'd0 && clear == 5'd0 |=> (has_spare & $past(alloc_select)) == ($past(alloc_wr_has_spare) ? $past(alloc_select) : 30'd0));
+    alloc_write != 30'd0 && clear == 5'd0 |=> (has_spare & $past(alloc_select)) ==
+                                             (($past(alloc_hop) ? !$past(alloc_take_all) : $past(alloc_wr_has_spare)) ? $past(alloc_select) : 30'd0));
 
   // Check that every flag matches its count
   for (genvar i = 0; i < 30; i++) begin : g_flag

@@ -34,10 +34,16 @@ module dvdec_spill_alloc #(
 
   // table ports
   output logic [29:0]            table_select,
+  output logic [5:0]             table_need,
   input  logic [6:0]             table_spare,
   input  logic [5:0]             table_cursor,
+  input  logic                   table_take_all,
+  input  logic                   table_exact,
+  input  logic [6:0]             table_left,
+  input  logic [5:0]             table_need_left,
   input  logic [29:0]            table_has_spare,
   output logic [29:0]            table_write,
+  output logic                   table_hop,
   output logic [6:0]             table_wr_spare,
   output logic                   table_wr_has_spare,
 
@@ -60,7 +66,6 @@ module dvdec_spill_alloc #(
   logic [29:0] donor_select;
   logic [4:0]  donor;
   logic        none;
-  logic [6:0]  difference;
   logic        take_all;
   logic [6:0]  take;
   logic [5:0]  need_left;
@@ -112,11 +117,12 @@ module dvdec_spill_alloc #(
   end
 
   // Take what the donor has, up to the need
-  assign difference = table_spare - {1'b0, need};
-  assign take_all = table_spare <= {1'b0, need};
+  // The table compares every entry with the need ahead of the donor select.
+  assign table_need = need;
+  assign take_all = table_take_all;
   assign take = take_all ? table_spare : {1'b0, need};
-  assign need_left = take_all ? (need - table_spare[5:0]) : 6'd0;
-  assign last = !take_all || (need_left == 6'd0) || (slots == 3'd1);
+  assign need_left = table_need_left;
+  assign last = !take_all || table_exact || (slots == 3'd1);
 
   // Pick a return, else a new request, round robin from the last lane served
   always_comb begin
@@ -142,7 +148,7 @@ module dvdec_spill_alloc #(
 
   // Write the donor back on a hop
   assign hop_we = active && !none;
-  assign hop_wr_spare = take_all ? 7'd0 : difference;
+  assign hop_wr_spare = table_left;
 
   // Give bits back in front of what the donor still has, one cycle after
   // the return is taken, so that the lane's choice stays out of the table loop
@@ -167,12 +173,12 @@ module dvdec_spill_alloc #(
 
   // Strobe the written entry one-hot
   // A donor picked on a hop always has spare bits, so the donor select also
-  // serves as the hop's write strobe.
+  // serves as the hop's write strobe. On a hop the entry writes the count
+  // that it worked out itself, and the data below serves returns only.
   assign table_write = active_table ? donor_select : (held_select & {30{return_we}});
-  assign table_wr_spare = active_table ? hop_wr_spare : return_wr_spare;
-
-  // A return always brings bits back, so only the hop needs the compare
-  assign table_wr_has_spare = active_table ? !take_all : !held_discard;
+  assign table_hop = active_table;
+  assign table_wr_spare = return_wr_spare;
+  assign table_wr_has_spare = !held_discard;
 
   always_comb begin
     return_accept = '0;

@@ -78,9 +78,15 @@ module dvdec_stage2 #(
   logic [29:0][1:0]       status;
   logic [29:0]            has_spare;
   logic [29:0]            alloc_select;
+  logic [5:0]             alloc_need;
   logic [6:0]             alloc_spare;
   logic [5:0]             alloc_cursor;
+  logic                   alloc_take_all;
+  logic                   alloc_exact;
+  logic [6:0]             alloc_left;
+  logic [5:0]             alloc_need_left;
   logic [29:0]            alloc_write;
+  logic                   alloc_hop;
   logic [6:0]             alloc_wr_spare;
   logic                   alloc_wr_has_spare;
 
@@ -206,8 +212,13 @@ module dvdec_stage2 #(
     .lane_tail_region     (table_tail_region),
     .lane_cursor          (table_cursor),
     .alloc_select         (alloc_select),
+    .alloc_need           (alloc_need),
     .alloc_spare          (alloc_spare),
     .alloc_cursor         (alloc_cursor),
+    .alloc_take_all       (alloc_take_all),
+    .alloc_exact          (alloc_exact),
+    .alloc_left           (alloc_left),
+    .alloc_need_left      (alloc_need_left),
     .status               (status),
     .has_spare            (has_spare),
     .lane_write           (wb_write),
@@ -223,6 +234,7 @@ module dvdec_stage2 #(
     .lane_wr_cursor       (wb_cursor_value[wb_lane]),
     .lane_wr_spare        (wb_spare[wb_lane]),
     .alloc_write          (alloc_write),
+    .alloc_hop            (alloc_hop),
     .alloc_wr_spare       (alloc_wr_spare),
     .alloc_wr_has_spare   (alloc_wr_has_spare)
   );
@@ -250,10 +262,16 @@ module dvdec_stage2 #(
     .return_discard    (return_discard),
     .return_accept     (return_accept),
     .table_select      (alloc_select),
+    .table_need        (alloc_need),
     .table_spare       (alloc_spare),
     .table_cursor      (alloc_cursor),
+    .table_take_all    (alloc_take_all),
+    .table_exact       (alloc_exact),
+    .table_left        (alloc_left),
+    .table_need_left   (alloc_need_left),
     .table_has_spare   (has_spare),
     .table_write       (alloc_write),
+    .table_hop         (alloc_hop),
     .table_wr_spare    (alloc_wr_spare),
     .table_wr_has_spare (alloc_wr_has_spare),
     .hop_pulse         (alloc_hop_pulse),
