@@ -46,6 +46,7 @@ set port_buffer sg13g2_buf_4
 
 # Floorplan
 set target_utilization 0.52
+set frozen_die {2419.20 1512.00}
 set die_aspect 1.6
 set core_margin 10.0
 set macro_halo 40.0

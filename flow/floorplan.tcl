@@ -73,13 +73,21 @@ set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_target)) / (2.0 * 
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_width [expr {round($die_aspect * $die_height / (2 * $site_width)) * 2 * $site_width}]
-set core_width [expr {$die_width - 2.0 * $margin_x}]
 puts [format "Floorplan: cells %.0f um2 (scan netlist) + macros %.0f um2 = %.0f um2" $cell_area $macro_area [expr {$cell_area + $macro_area}]]
-puts [format "Floorplan: at %.0f%% the core needs %.0f um2" [expr {100 * $target_utilization}] $core_target]
+puts [format "Floorplan: at %.0f%% the netlist asks for a die of %.2f x %.2f um" [expr {100 * $target_utilization}] $die_width $die_height]
+
+# Keep the outline of RTL freeze
+# Later netlists are held to the frozen die, and may start between 50% and 55% utilization in it.
+lassign $frozen_die die_width die_height
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+set starting_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Floorplan: core %.2f x %.2f um (%.0f um2, %.1f%%), die %.2f x %.2f um, aspect %.3f" \
-  $core_width $core_height [expr {$core_width * $core_height}] \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * $starting_utilization}] \
   $die_width $die_height [expr {$die_width / $die_height}]]
+if {$starting_utilization < 0.50 || $starting_utilization > 0.55} {
+  error [format "starting utilization %.1f%% is outside 50%% to 55%% in the frozen die" [expr {100 * $starting_utilization}]]
+}
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]

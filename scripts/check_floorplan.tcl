@@ -39,6 +39,10 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - 1.6) > 0.005} { fail [format "die aspect %.4f" $aspect] }
+lassign $frozen_die frozen_width frozen_height
+if {abs([microns [$die dx]] - $frozen_width) > 0.001 || abs([microns [$die dy]] - $frozen_height) > 0.001} {
+  fail [format "die %.2f x %.2f um is not the frozen %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] $frozen_width $frozen_height]
+}
 set cell_area 0.0
 set macro_area 0.0
 set placed_cells 0
