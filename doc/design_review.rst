@@ -59,8 +59,8 @@ run that covers it. Where a cover has not run yet, the README's results table an
    * - R7
      - The mid-height row did not fit: about 2,040 um against a 1,850 um core.
      - Serious
-     - Segment buffers stacked back to back at the west edge; west pins between the north
-       SRAM row and the stack.
+     - Segment buffers stacked back to back, 1.8 um apart, at the west edge; west pins between
+       the north SRAM row and the stack.
      - First floorplan and global placement, density and congestion maps, floorplan check.
    * - R8
      - The south pin row put the handshakes 35 um off the edge centre.

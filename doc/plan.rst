@@ -126,7 +126,9 @@ event writer grants the single event-store write port to one lane a cycle, round
 In passes 2 and 3 a lane asks the spill allocator for up to 32 bits at a time. The allocator
 makes one hop a cycle: it picks the first block with spare bits in the job's scope as a one-hot
 (macroblock first, then block), reads its entry, subtracts the bits taken and writes the entry
-back. A write is seen at every read port in the next cycle. Each hop gives the lane a fragment
+back. Every entry compares its own spare-bit count with the job's need while the search runs, so
+the hop loop holds only the search, the one-hot select and the write strobe, and the entry picked
+writes the count that it worked out. A write is seen at every read port in the next cycle. Each hop gives the lane a fragment
 (donor, bit pointer, length, event cursor), and the lane fetches the fragments' bits into its
 window in stream order. Bits fetched but unused when a job ends go back to their donors.
 
@@ -292,7 +294,9 @@ by 1,512.00 um. These are the block's fixed outline and core.
 - South row: tile buffers A (west) and B (east) above a port strip about 100 um tall, pins
   facing south, with a gap of about 320 um at the centre for the deshuffler's writes.
 - Segment buffers: stacked back to back against the west edge at mid-height, the upper one in
-  FS with its pins facing north and the lower one in N with its pins facing south.
+  FS with its pins facing north and the lower one in N with its pins facing south. Both draw
+  NWell and Metal2 up to the edge where they meet, so they stand 1.8 um apart (the NWell rule
+  NW.b1 of the SG13G2 layout rules).
 - Centre: the block-state table in a fenced region between the lanes (west, east and south)
   and the allocator (north). The event writer lies under the event-store pins. Global
   placement keeps the table inside the fence. Legalization lifts the fence and sets it again
@@ -337,9 +341,15 @@ the coefficient banks each came out two to four times their estimates. The run r
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3d48a44, the RTL of the first full pass to GDS. From here an RTL
+The RTL was frozen at commit 3d48a44, the RTL of the first full pass to GDS. From there an RTL
 change needs a reason from a report, a review finding or a failing test, and the record of the
-run that shows it. The die and core are those given under Floorplan.
+run that shows it. The die and core are those given under Floorplan, and the floorplan script
+holds every later netlist to them.
+
+One change has been made since, at commit e18422d: the spill allocator's hop loop was 1.9 ns
+over the period after placement, and each table entry now compares its own count with the
+need ahead of the donor pick (``runs/allocator_loop.rst``). Cycle behaviour is unchanged. The
+netlist grew by 2,362 cells and the starting utilization in the frozen core is 52.6%.
 
 Verification
 ------------

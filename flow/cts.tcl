@@ -67,6 +67,9 @@ puts "Clock tree: [llength $sram_pins] SRAM clock pins held apart"
 
 # Build the trees
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks.
+# Sign-off allows 150 ps of clock slew at the typical corner, about 200 ps at the slow one, and one
+# leaf of the first tree reached 154 ps, so the tree's own repair works to 180 ps at the slow corner.
+set_max_transition -clock_path 0.18 [all_clocks]
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
@@ -250,6 +253,7 @@ report_clock_skew -setup > $build_dir/cts_skew.rpt
 # Repair setup
 set setup_tns [expr {[info exists ::env(CTS_REPAIR_TNS)] ? $::env(CTS_REPAIR_TNS) : 100}]
 repair_timing -setup -setup_margin 0.0 -repair_tns $setup_tns
+remove_rebuffer_chains "Clock tree"
 join_fences "Setup repair"
 legalize
 estimate_parasitics -placement

@@ -10,6 +10,8 @@ legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -max_utilization 70
 remove_rebuffer_chains "Detailed placement"
+estimate_parasitics -placement
+puts "Detailed placement: [strengthen_failing_buffers] buffers on failing paths resized"
 join_fences "Setup repair"
 legalize
 optimize_mirroring

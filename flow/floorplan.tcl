@@ -155,9 +155,9 @@ place_pair $event_a $event_b [expr {$core_top - $height}] $event_gap
 set tile_y [expr {$core_bottom + ceil($port_strip / $row_height) * $row_height}]
 place_pair $tile_a $tile_b $tile_y $tile_gap
 
-# Stack the segment buffers back to back on the west edge, the upper one mirrored to face north
+# Stack the segment buffers back to back on the west edge a small gap apart, the upper one mirrored to face north
 lassign [macro_size $segment_a] width height
-place_sram $segment_a $core_left $middle_y MX
+place_sram $segment_a $core_left [expr {$middle_y + $segment_gap}] MX
 place_sram $segment_b $core_left [expr {$middle_y - $height}] R0
 
 # Check that every macro is placed legally
@@ -261,7 +261,7 @@ place_pin_row [lreverse $east_pins] Metal3 east [expr {([llength $east_pins] - 1
 # Place clocks, resets and scan pins on the west edge between the north row and the segment-buffer stack
 set west_pins [concat {clk axi_clk rst_n axi_rst_n scan_en test_mode} [bus scan_in 7 0] [bus scan_out 7 0]]
 lassign [macro_size $segment_a] width height
-set window_bottom [expr {$middle_y + $height + $macro_halo}]
+set window_bottom [expr {$middle_y + $segment_gap + $height + $macro_halo}]
 lassign [macro_size $event_a] width height
 set window_top [expr {$core_top - $height - $macro_halo}]
 set west_centre [expr {($window_bottom + $window_top) / 2.0}]

@@ -42,7 +42,9 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.03
-repair_design -slew_margin 20 -cap_margin 20
+# Detailed routing lengthened some nets beyond the estimate, and 29 pins of the first pass missed
+# the slew limit on the extracted wires, so this repair leaves a wider margin than placement's.
+repair_design -slew_margin 35 -cap_margin 35
 join_fences "Hold repair"
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_hold.rpt

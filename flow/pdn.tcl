@@ -21,10 +21,13 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # pdngen cannot join Metal1 to Metal5, which run the same way. A Metal5 strap over a rail, or within
 # about 0.5 um of a rail's via stack, leaves that rail without vias (PDN-0178, PDN-0179). At 1.4 um wide
 # a strap clears the stacks on both sides, so every rail keeps its full stack to TopMetal1.
+# The offset places a strap's centre line, not its edge, so it is half a row. Each stack lands on a
+# Metal5 pad 0.62 um tall at a TopMetal1 strap, and a strap 0.7 um off the middle comes within 0.18 um
+# of it, under the 0.21 um Metal5 space (M5.b).
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set strap_width 1.4
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch [expr {8 * $row_height}] \
-  -offset [expr {($row_height - $strap_width) / 2.0}] -spacing [expr {$row_height - $strap_width}]
+  -offset [expr {$row_height / 2.0}] -spacing [expr {$row_height - $strap_width}]
 
 # Centre the TopMetal1 pairs on the core, so that no edge strip is fed from one side only
 set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]

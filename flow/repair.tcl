@@ -44,19 +44,7 @@ estimate_parasitics -placement
 report_setup "after removing rebuffer chains"
 
 # Resize the buffers on failing paths
-# repair_timing leaves most fanout buffers at buf_2, whose 0.3 to 0.5 ns a level add up to 2 ns
-# over a few trees in series. Taking every buffer on a failing path to buf_8 cut the total
-# negative slack by more than half.
-set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set resized 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {sg13g2_buf_2 sg13g2_buf_4}} continue
-  set output [get_pins [string map {"\\" ""} [$inst getName]]/X]
-  if {[get_property $output slack_max] < 0.0} {
-    $inst swapMaster $strong_buffer
-    incr resized
-  }
-}
+set resized [strengthen_failing_buffers]
 estimate_parasitics -placement
 report_setup "after resizing $resized buffers"
 

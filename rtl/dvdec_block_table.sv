@@ -24,6 +24,10 @@ module dvdec_block_table (
   output logic [6:0]             alloc_left,
   output logic [5:0]             alloc_need_left,
 
+  // allocator return read port
+  input  logic [29:0]            return_select,
+  output logic [6:0]             return_spare,
+
   // whole-table views
   output logic [29:0][1:0]       status,
   output logic [29:0]            has_spare,
@@ -166,6 +170,16 @@ module dvdec_block_table (
       alloc_exact = alloc_exact | (exact[i] & alloc_select[i]);
       alloc_left = alloc_left | (left[i] & {7{alloc_select[i]}});
       alloc_need_left = alloc_need_left | (need_left[i] & {6{alloc_select[i]}});
+    end
+  end
+
+  // Read the count that a return adds to through its own select
+  // Sharing the allocator's port would put the donor search ahead of the
+  // return's adder in every timing path, though the two never meet in one cycle.
+  always_comb begin
+    return_spare = 7'd0;
+    for (int i = 0; i < 30; i++) begin
+      return_spare = return_spare | (spare_q[i] & {7{return_select[i]}});
     end
   end
 

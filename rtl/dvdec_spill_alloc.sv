@@ -41,6 +41,8 @@ module dvdec_spill_alloc #(
   input  logic                   table_exact,
   input  logic [6:0]             table_left,
   input  logic [5:0]             table_need_left,
+  output logic [29:0]            table_return_select,
+  input  logic [6:0]             table_return_spare,
   input  logic [29:0]            table_has_spare,
   output logic [29:0]            table_write,
   output logic                   table_hop,
@@ -169,7 +171,8 @@ module dvdec_spill_alloc #(
   end
 
   assign return_we = !active && held_valid;
-  assign return_wr_spare = held_discard ? 7'd0 : (table_spare + held_count);
+  assign table_return_select = held_select;
+  assign return_wr_spare = held_discard ? 7'd0 : (table_return_spare + held_count);
 
   // Strobe the written entry one-hot
   // A donor picked on a hop always has spare bits, so the donor select also

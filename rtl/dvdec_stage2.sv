@@ -85,6 +85,8 @@ module dvdec_stage2 #(
   logic                   alloc_exact;
   logic [6:0]             alloc_left;
   logic [5:0]             alloc_need_left;
+  logic [29:0]            return_select;
+  logic [6:0]             return_spare;
   logic [29:0]            alloc_write;
   logic                   alloc_hop;
   logic [6:0]             alloc_wr_spare;
@@ -219,6 +221,8 @@ module dvdec_stage2 #(
     .alloc_exact          (alloc_exact),
     .alloc_left           (alloc_left),
     .alloc_need_left      (alloc_need_left),
+    .return_select        (return_select),
+    .return_spare         (return_spare),
     .status               (status),
     .has_spare            (has_spare),
     .lane_write           (wb_write),
@@ -269,6 +273,8 @@ module dvdec_stage2 #(
     .table_exact       (alloc_exact),
     .table_left        (alloc_left),
     .table_need_left   (alloc_need_left),
+    .table_return_select (return_select),
+    .table_return_spare (return_spare),
     .table_has_spare   (has_spare),
     .table_write       (alloc_write),
     .table_hop         (alloc_hop),

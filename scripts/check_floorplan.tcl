@@ -111,7 +111,8 @@ foreach inst $macros {
 }
 if {[llength $segment_buffers] == 2} {
   lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $segment_buffers] lower upper
-  if {[[$upper getBBox] yMin] != [[$lower getBBox] yMax]} { fail "segment buffers are not back to back" }
+  set stack_gap [microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+  if {abs($stack_gap - $segment_gap) > 0.001} { fail [format "segment buffers are %.3f um apart, not %.3f" $stack_gap $segment_gap] }
   if {[pin_face $upper] ne "north" || [pin_face $lower] ne "south"} { fail "segment buffers do not face away from each other" }
   set stack_middle [[$upper getBBox] yMin]
   if {abs([microns [expr {$stack_middle - $core_centre_y}]]) > 20.0} { fail "segment-buffer stack is not at mid-height" }
