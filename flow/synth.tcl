@@ -27,6 +27,12 @@ foreach module [tee -q -s result.string select -list-mod =*] {
   }
 }
 
+# Keep the segment writer's own state encoding
+# Recoded one-hot, its state flops have no partner in the RTL, and the comparison of the final
+# netlist with the RTL then fails.
+select -assert-min 1 {dvdec_seg_writer*/w:state}
+setattr -set fsm_encoding {"none"} {dvdec_seg_writer*/w:state}
+
 # Generic synthesis
 synth -top $design -flatten -noabc
 opt -purge
