@@ -18,10 +18,8 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # The margins keep the SRAM pins within their 0.6 ns slew and 0.06 pF load limits once cells are legalized.
 repair_tie_fanout -separation 10 [lindex [get_lib_pins */[join $tie_low /]] 0]
 repair_tie_fanout -separation 10 [lindex [get_lib_pins */[join $tie_high /]] 0]
-# Keep the two smallest buffers out of the trees
-# At 1.08 V a buf_1 on a long net costs up to 1 ns, and a tree of buf_2 0.3 to 0.5 ns a level: six
-# levels of them took 1.9 ns of a lane's write-back into the table. A buf_4 costs 1.8 um2 more.
-set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+# Keep the smallest buffer out of the trees, since at 1.08 V a buf_1 on a long net costs up to 1 ns
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design -slew_margin 20 -cap_margin 20
 
 # Hold the test controls again, so that setup repair sees functional timing only
