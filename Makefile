@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/dvdec.toml
-CASES := workload spill errors rst_tail right_edge format_change modes
+CASES := workload spill spill_chain errors rst_tail right_edge format_change modes
 
 .PHONY: floorplan-check-final scan-shift-final all cases model-check lint bench unit ci ci-signoff ci-flow early signoff clean reset-check reset-check-netlist scan-shift scan-shift-cut
 

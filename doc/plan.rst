@@ -378,7 +378,9 @@ expected files and checks the counters, interrupts and registers.
    * - ``spill``
      - the all-spill segment. Reads SPILL_HOP_MAX and prints ``spill_hop_cycles``, which must
        be 1. An assertion in the block-state table checks that a write is seen at every read
-       port in the next cycle.
+       port in the next cycle. Then the 29 segments of ``spill_chain`` are sent one at a time.
+       In each, exactly one request must empty a small donor (block 0 to 28 in turn) and take
+       its next hop from the following block, so SPILL_HOP_MAX must read 1 after every segment.
    * - ``stalls``
      - long ``fs_ready`` low periods and ``in_valid`` gaps, two seeds
    * - ``format``

@@ -112,6 +112,28 @@ def spill():
     return words, 0x0000, (5, 0, 0, 0)
 
 
+def chain_segment(rng, small):
+    """Block SMALL keeps a few spare bits and the next block 40, every other area is full, and
+    block 0 of a third macroblock overflows in pass 3, so its first request takes all of the
+    small donor and goes on to the next block in the same request."""
+    areas = [dv.AREA_BITS[index % 6] for index in range(dv.SEGMENT_BLOCKS)]
+    bits = [encoder.codes_of_length(areas[index], rng) for index in range(dv.SEGMENT_BLOCKS)]
+    bits[small] = encoder.codes_of_length(areas[small] - (2 + small % 5), rng)
+    bits[small + 1] = encoder.codes_of_length(areas[small + 1] - 40, rng)
+    overflowing = 6 * ((small // 6 + 2) % dv.SEGMENT_MACROBLOCKS)
+    bits[overflowing] = encoder.codes_of_length(areas[overflowing] + 30, rng)
+    return bits
+
+
+def spill_chain():
+    rng = random.Random(4)
+    words = []
+    for small in range(dv.SEGMENT_BLOCKS - 1):
+        data = encoder.directed_segment(small % 10, small % 24, chain_segment(rng, small), headers=flat_headers(rng))
+        words += encoder.stream_words(data, small % 16)
+    return words, 0x0000, (dv.SEGMENT_BLOCKS - 1, 0, 0, 0)
+
+
 # Errors
 
 def error_segments(rng):
@@ -249,6 +271,7 @@ def modes():
 CASES = {
     "workload": workload,
     "spill": spill,
+    "spill_chain": spill_chain,
     "errors": errors,
     "rst_tail": rst_tail,
     "right_edge": right_edge,
