@@ -23,8 +23,9 @@ finish: droute
 	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/droute.odb,$(OPENROAD) -exit flow/finish.tcl,$(FLOW_BUILD)/final.odb)
 
 # Repair slew, load and setup on the extracted wires, and route the touched nets again
-# Not yet in the chain to finish: its first run stopped in detailed routing on non-orthogonal
-# wires (DRT-1010), see runs/first_full_pass.rst.
+# Not yet in the chain to finish. Its first run stopped in detailed routing on non-orthogonal
+# wires (DRT-1010) of unedited nets with extended wire ends. With those wires dropped the router
+# ran on, but its violations grew past 600,000 in the first pass, see runs/routed_eco.rst.
 eco: droute
 	$(call flow_stage,eco,flow/eco.tcl flow/backend.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/droute.odb,$(OPENROAD) -exit flow/eco.tcl,$(FLOW_BUILD)/eco.odb)
 
