@@ -5,15 +5,24 @@ open_design $build_dir/repair.odb
 read_constraints $func_sdc
 set_wires
 
-# Legalize, repair setup on the legal positions, and legalize again
+# Legalize, then repair setup on the legal positions and legalize again, twice
+# The second round took the worst lane path from -0.50 to -0.44 ns on the database of aabe9bc.
 legalize
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -max_utilization 70
-remove_rebuffer_chains "Detailed placement"
-estimate_parasitics -placement
-puts "Detailed placement: [strengthen_failing_buffers] buffers on failing paths resized"
-join_fences "Setup repair"
-legalize
+foreach {round margin sequence} {
+  first 0.05 "unbuffer,sizeup,swap,buffer"
+  second 0.1 "unbuffer,sizeup,swap,buffer,clone"
+} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $margin -sequence $sequence -max_utilization 70
+  remove_rebuffer_chains "Detailed placement, $round round"
+  estimate_parasitics -placement
+  puts "Detailed placement, $round round: [strengthen_failing_buffers] buffers on failing paths resized"
+  join_fences "Setup repair"
+  legalize
+  estimate_parasitics -placement
+  puts [format "Detailed placement, %s round: wns %.3f ns, tns %.1f ns" $round \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+}
 optimize_mirroring
 check_placement -verbose
 
