@@ -346,10 +346,11 @@ change needs a reason from a report, a review finding or a failing test, and the
 run that shows it. The die and core are those given under Floorplan, and the floorplan script
 holds every later netlist to them.
 
-One change has been made since, at commit e18422d: the spill allocator's hop loop was 1.9 ns
-over the period after placement, and each table entry now compares its own count with the
-need ahead of the donor pick (``runs/allocator_loop.rst``). Cycle behaviour is unchanged. The
-netlist grew by 2,362 cells and the starting utilization in the frozen core is 52.6%.
+Two changes have been made since, both for the spill allocator's hop loop, which was 1.9 ns
+over the period after placement (``runs/allocator_loop.rst``). At commit e18422d each table
+entry compares its own count with the need ahead of the donor pick, and at aabe9bc a return
+reads the table through a select of its own. Cycle behaviour is unchanged. The netlist grew by
+about 2,450 cells and the starting utilization in the frozen core is 52.6%.
 
 Verification
 ------------

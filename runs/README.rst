@@ -78,3 +78,34 @@ run is in the file named in the last column.
      - 83,253
      - 1,645,485
      - first_full_pass.rst
+   * - per-entry table compare, rebuffer chains removed (cfcbbb3)
+     - detailed placement
+     - -0.84
+     - -191
+     - -0.20 (ideal clocks)
+     - not run
+     - not run
+     - 82,556
+     - 1,576,859
+     - allocator_loop.rst
+   * - return read port, buffers resized after the last repair (aabe9bc)
+     - detailed placement
+     - -0.50
+     - -17.6
+     - -0.21 (ideal clocks)
+     - not run
+     - not run
+     - 82,980
+     - 1,579,123
+     - allocator_loop.rst
+   * - writer state kept, two repair rounds (cb16623)
+     - detailed placement
+     - -0.22
+     - -3.1
+     - -0.21 (ideal clocks)
+     - not run
+     - not run
+     - 83,170
+     - 1,578,288
+     - allocator_loop.rst
+
