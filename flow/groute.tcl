@@ -45,6 +45,9 @@ repair_timing -hold -hold_margin 0.03
 # Detailed routing lengthened some nets beyond the estimate, and 29 pins of the first pass missed
 # the slew limit on the extracted wires, so this repair leaves a wider margin than placement's.
 repair_design -slew_margin 35 -cap_margin 35
+# Repair hold once more, since a repeater from repair_design speeds its net up: at aabe9bc one on
+# an SRAM data input left hold 0.04 ns short at the fast corner.
+repair_timing -hold -hold_margin 0.03
 join_fences "Hold repair"
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_hold.rpt
