@@ -108,4 +108,14 @@ run is in the file named in the last column.
      - 83,170
      - 1,578,288
      - allocator_loop.rst
+   * - second pass to GDS (aabe9bc)
+     - GDS, sign-off checks with ``--only``
+     - -1.84 (sign-off, extracted)
+     - -306
+     - -0.20 (slow, extracted, 3 endpoints)
+     - 0
+     - 0 router violations; drc not finished
+     - 86,176
+     - 1,670,823
+     - second_pass.rst
 
