@@ -8,7 +8,7 @@ CASES := workload spill spill_chain errors rst_tail right_edge format_change mod
 
 .PHONY: all cases model-check lint bench unit ci ci-signoff ci-flow floorplan-check-place early signoff signoff-run \
   floorplan-check-final scan-shift-final clean reset-check reset-check-netlist scan-shift scan-shift-cut flow-bad \
-  unit-size flop-report
+  unit-size flop-report release
 
 all: dplace
 
@@ -98,6 +98,14 @@ signoff-run:
 	  echo "signoff-run: $(CONFIG) judges build/flow, not FLOW_BUILD = $(FLOW_BUILD)"; exit 1; \
 	fi
 	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_JOBS)
+
+# The release bars on the built flow, in a folder of its own so that it may run beside signoff-run
+# on the same database; an open item fails it.
+release:
+	@if [ "$$(realpath -m $(FLOW_BUILD))" != "$$(realpath -m build/flow)" ]; then \
+	  echo "release: $(CONFIG) judges build/flow, not FLOW_BUILD = $(FLOW_BUILD)"; exit 1; \
+	fi
+	$(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff-release
 
 # Floorplan, utilization and scan targets, and scan shift, on the finished database
 floorplan-check-final: finish
