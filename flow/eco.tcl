@@ -80,6 +80,111 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 progress "design repaired"
 
+# Mend the nets that still miss slew or load on their extracted wires
+# repair_design judges each net by a Steiner estimate of its pins, so it passes over routes that
+# detour round congestion or an SRAM. Each net with a pin over its limit at the slow corner by the
+# extraction has its driver sized up within its family, or gets a buffer at its driver where no
+# size clears every pin by the margin that repair_design keeps.
+
+# List the slow corner's slew and load checks, one pin a row
+proc slow_electrical_checks {args} {
+  sta::redirect_string_begin
+  report_check_types -scenes slow -max_slew -max_capacitance -no_line_splits -digits 3 {*}$args
+  set text [sta::redirect_string_end]
+  set checks {}
+  foreach {- pin limit value status} [regexp -all -line -inline \
+      {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $text] {
+    lappend checks [list $pin $limit $value $status]
+  }
+  return $checks
+}
+
+# Check every pin of a net against its limits less a margin
+proc clears_margin {net margin} {
+  foreach check [slow_electrical_checks -net $net -max_count 1000] {
+    lassign $check pin limit value
+    if {$value > $limit * (1.0 - $margin)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Stronger cells of the same family and function, weakest first
+proc stronger_cells {cell} {
+  if {![regexp {^(.*)_([0-9]+)$} [get_name $cell] -> family drive]} {
+    return {}
+  }
+  set cells {}
+  foreach other [get_lib_cells [get_name [$cell liberty_library]]/${family}_*] {
+    if {[regexp {_([0-9]+)$} [get_name $other] -> strength] && $strength > $drive &&
+        [get_name $other] eq "${family}_$strength" && ![get_property $other dont_use] &&
+        [sta::equiv_cells $cell $other]} {
+      lappend cells [list $strength $other]
+    }
+  }
+  return [lmap pair [lsort -integer -index 0 $cells] { lindex $pair 1 }]
+}
+
+# Collect the nets of the pins over their limits
+set missed [dict create]
+foreach check [slow_electrical_checks -violators] {
+  set pin [lindex $check 0]
+  set object [get_pins -quiet $pin]
+  if {$object eq ""} {
+    set object [get_ports $pin]
+  }
+  set net [get_nets -of_objects $object]
+  dict set missed [get_full_name $net] $net
+}
+# Size each driver up, or buffer it
+set drive_margin 0.20
+set strongest_buffer [lindex [stronger_cells [lindex [get_lib_cells */sg13g2_buf_1] 0]] end]
+set electrical_sized 0
+set electrical_buffered 0
+set mends {}
+dict for {name net} $missed {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set driver_cell "port"
+  set mend ""
+  if {[llength $drivers] == 1} {
+    set inst [[lindex $drivers 0] instance]
+    set cell [$inst liberty_cell]
+    set driver_cell "[get_name $inst] [get_name $cell]"
+    foreach stronger [stronger_cells $cell] {
+      replace_cell $inst $stronger
+      if {[clears_margin $net $drive_margin]} {
+        set mend "sized to [get_name $stronger]"
+        incr electrical_sized
+        break
+      }
+    }
+    if {$mend eq "" && [$inst liberty_cell] ne $cell} {
+      replace_cell $inst $cell
+    }
+  }
+  # Drop the extracted wire that insert_buffer leaves on the driver's side of the new buffer,
+  # where it would charge the driver with the whole route. Both sides then time without wire, as
+  # every net that the ECO changes does until it is extracted again.
+  if {$mend eq ""} {
+    set buffer [insert_buffer -net $net -buffer_cell $strongest_buffer -buffer_name drive_buffer]
+    set input [get_pins -of_objects $buffer -filter "direction==input"]
+    est::estimate_parasitic_net [get_nets -of_objects $input]
+    set mend "buffered with [get_name $strongest_buffer]"
+    incr electrical_buffered
+  }
+  lappend mends "$name $driver_cell $mend"
+  puts "ECO: net $name, driver $driver_cell, $mend"
+}
+if {$electrical_buffered} {
+  sta::delays_invalid
+}
+set file [open $build_dir/eco_electrical.rpt w]
+puts $file [join $mends \n]
+close $file
+progress "[dict size $missed] nets over their slew or load limits, $electrical_sized sized,\
+  $electrical_buffered buffered, [llength [slow_electrical_checks -violators]] pins still over"
+
 # Repair setup by sizing, then with buffers where sizing fell short
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -skip_last_gasp
 progress [format "setup sized, %.3f ns" [sta::worst_slack -max -corner slow]]
@@ -195,8 +300,10 @@ set lines {}
 foreach before [concat $func_before $shift_before] after [concat $func_after $shift_after] {
   lappend lines [format "%-32s %10s %10s" [lindex $before 0] [lindex $before 1] [lindex $after 1]]
 }
-lappend lines "cells_added $added" "cells_resized $resized" "cells_removed $removed" \
-  "nets_rerouted $changed" "router_violations $markers" "antenna_violations $violations" \
-  "antenna_rounds $rounds" [format "route_minutes %.1f" $route_minutes] \
+lappend lines "electrical_nets_sized $electrical_sized" \
+  "electrical_nets_buffered $electrical_buffered" "cells_added $added" "cells_resized $resized" \
+  "cells_removed $removed" "nets_rerouted $changed" "router_violations $markers" \
+  "antenna_violations $violations" "antenna_rounds $rounds" \
+  [format "route_minutes %.1f" $route_minutes] \
   [format "run_minutes %.1f" [expr {([clock seconds] - $start) / 60.0}]]
 report_figures eco $lines
