@@ -110,7 +110,7 @@ proc clears_margin {net margin} {
   return 1
 }
 
-# Stronger cells of the same family and function, weakest first
+# List the stronger sizes of a cell within its family and function, weakest first
 proc stronger_cells {cell} {
   if {![regexp {^(.*)_([0-9]+)$} [get_name $cell] -> family drive]} {
     return {}
@@ -137,6 +137,7 @@ foreach check [slow_electrical_checks -violators] {
   set net [get_nets -of_objects $object]
   dict set missed [get_full_name $net] $net
 }
+
 # Size each driver up, or buffer it
 set drive_margin 0.20
 set strongest_buffer [lindex [stronger_cells [lindex [get_lib_cells */sg13g2_buf_1] 0]] end]
@@ -145,7 +146,7 @@ set electrical_buffered 0
 set mends {}
 dict for {name net} $missed {
   set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-  set driver_cell "port"
+  set driver_cell [expr {[llength $drivers] ? "several cells" : "port"}]
   set mend ""
   if {[llength $drivers] == 1} {
     set inst [[lindex $drivers 0] instance]
