@@ -178,3 +178,13 @@ run is in the file named in the last column.
      - 87,321
      - not kept
      - third_pass.rst
+   * - slew and load mending in the routed ECO, on the 35f81fb routed database (666c4f6)
+     - routed ECO database
+     - -1.16 (ECO's extraction)
+     - -53.2
+     - +0.050 (fast, extracted)
+     - not run
+     - 0 router violations
+     - 88,112
+     - 1,712,226
+     - eco_slew.rst
