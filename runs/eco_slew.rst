@@ -115,6 +115,58 @@ from the inverse transform's ``result_row`` register to the deshuffler's pixel r
 runs through none of the five nets. Its 0.12 ns gain comes from where the setup repair and the
 router landed this time, at other thread counts.
 
+On the fourth pass's routed database
+------------------------------------
+
+The same script (392ebe9) ran on a copy of the routed database of the fourth pass (b7e0dc8,
+``droute.odb``) in a build folder of its own, at 4 threads, beside that pass's own ECO, which
+ran the script of b7e0dc8 without the step. The step found two nets, the SRAM read enables that
+the pass's ECO left, and buffered both::
+
+   ECO: net event_store[0].sram.read, driver _54144_ sg13g2_nor2_1, buffered with sg13g2_buf_16
+   ECO: net segment_buffer[0].sram.read, driver _55029_ sg13g2_nor2_1, buffered with sg13g2_buf_16
+   ECO: 2 nets over their slew or load limits, 0 sized, 2 buffered, 0 pins still over (4.2 min)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``eco.rpt``)
+     - Routed (b7e0dc8)
+     - ECO of b7e0dc8
+     - ECO with the mending (392ebe9)
+   * - setup WNS, slow, ``func`` (ns)
+     - -0.874
+     - -0.979
+     - -0.980
+   * - setup TNS, slow, ``func`` (ns)
+     - -72.5
+     - -71.8
+     - -71.7
+   * - hold WNS, fast / slow (ns)
+     - +0.019 / -0.084
+     - +0.052 / +0.063
+     - +0.052 / +0.063
+   * - pins over the slew limit, slow
+     - 2
+     - 2
+     - 0
+   * - pins over the capacitance limit, slow
+     - 1
+     - 0
+     - 0
+   * - router and antenna violations
+     -
+     - 0 and 0
+     - 0 and 0
+   * - run time, of which routing (min)
+     -
+     - 18.7, 10.4 at 8 and 12 threads
+     - 36.9, 28.1 at 4 threads
+
+Setup is unchanged, because its worst path, in lane 1 from ``head`` to ``wb_select``, runs
+through neither net. As on the third pass's database, ``finish``, ``gds`` and the sign-off were
+not run on the result.
+
 What failed or went unchecked
 -----------------------------
 
