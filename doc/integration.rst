@@ -6,14 +6,14 @@ SG13G2, with six SRAMs inside. This note tells you what the chip around it must 
 what the block promises at its pins. Ports and registers are specified in the interface
 document, the decoding in the plan.
 
-The figures come from the routed database of the third pass to GDS, which ``make signoff``
-built on a clean checkout of 35f81fb (run record *Third pass to GDS*), and from the sign-off
-checks of the same run (``signoff run signoff/dvdec.toml --record -j 10``). The views and the
-generated tables were made again from that database with ``make views-final`` at 8913668. In
-that sign-off run LVS passes on the routed layout, and the equivalence check and the comparison
-with the RTL, both with ``scan_en`` and ``test_mode`` at 0, pass on the routed netlist. The
-design is not signed off, so every figure here will be refreshed on the final database (see
-Refreshing the figures), and the open items at the end apply until then.
+The figures come from the routed database of release 1.0, the fourth pass to GDS, which
+``make signoff`` built on a clean checkout of b7e0dc8 (run record *Fourth pass to GDS*), from
+the views that the same run made, and from its sign-off checks (``signoff run
+signoff/dvdec.toml --record -j 8``). In that sign-off run LVS passes on the routed layout, and
+the equivalence check and the comparison with the RTL, both with ``scan_en`` and ``test_mode``
+at 0, pass on the routed netlist. The design is not signed off, so the open items at the end
+apply to this release, and every figure here will be refreshed on a later database (see
+Refreshing the figures).
 
 Pins
 ----
@@ -49,9 +49,9 @@ that the block misses even with the edges exactly aligned.
    :end-before: .. end offset
 
 The port budgets below are counted from the mean clock arrival at the block's registers, not
-from the clock pins. The sign-off run of 35f81fb measured that mean 2.663 ns after the pin for
-``clk`` and 2.176 ns for ``axi_clk`` at the slow corner, 1.702 and 1.394 ns at the typical
-corner and 1.154 and 0.951 ns at the fast corner. Your clock tree must deliver the clock to
+from the clock pins. The sign-off run of b7e0dc8 measured that mean 2.543 ns after the pin for
+``clk`` and 2.437 ns for ``axi_clk`` at the slow corner, 1.616 and 1.555 ns at the typical
+corner and 1.095 and 1.061 ns at the fast corner. Your clock tree must deliver the clock to
 the registers that talk to the block with the same insertion, or you must take the
 difference out of the budgets. The timing models carry the insertion as clock-tree arcs.
 
@@ -164,7 +164,7 @@ The neighbours must meet the other side of each budget:
 
 The timing models give the same port timing against the clock pins. The first tables sum
 their arcs by port group. The last gives the slack that is left at each group with the block's
-own constraints, derates and uncertainty. With the views of the 35f81fb database every port
+own constraints, derates and uncertainty. With the views of the b7e0dc8 database every port
 meets its side of the budgets at both corners.
 
 .. include:: integration_tables.rst
@@ -180,10 +180,10 @@ table under Pins). The nominal supply is 1.20 V, and the block is timed at 1.08 
 1.32 V (fast). TopMetal2 is left free over the whole block for your grid.
 
 Your grid must run TopMetal2 straps across the block and connect to every TopMetal1 strap of
-both rails with TopVia2. The workload power below is an average of about 121 mA at 1.20 V.
-The sign-off run of 35f81fb computed the static drop inside the block from that power, with
-ideal supplies at its 32 pin shapes of each rail. It came to 0.132% of the supply on ``VDD``
-(1.58 mV) and 0.090% on ``VSS`` (1.08 mV), against the block's own limit of 3% on each rail.
+both rails with TopVia2. The workload power below is an average of about 120 mA at 1.20 V.
+The sign-off run of b7e0dc8 computed the static drop inside the block from that power, with
+ideal supplies at its 32 pin shapes of each rail. It came to 0.099% of the supply on ``VDD``
+(1.19 mV) and 0.151% on ``VSS`` (1.81 mV), against the block's own limit of 3% on each rail.
 Like the power, the drop is an estimate at the typical corner. Your drop down to the straps adds
 to that figure, so design your grid to the chip's total budget less the block's 3%.
 
@@ -212,13 +212,13 @@ at most one flop. Set ``scan_en`` to 1 to shift and ``test_mode`` to 1 in every 
      - 1,508 ``clk`` flops, the lockup latch ``scan_lockup_7``, then 56 ``axi_clk`` flops
        ending at ``regs.axi.write_enable[2]_reg``
 
-The chains hold 12,519 flops and one lockup latch, as the scan stitching of the 35f81fb
+The chains hold 12,519 flops and one lockup latch, as the scan stitching of the b7e0dc8
 placement in ``make signoff`` reported them.
 
 Power
 -----
 
-The power check of the sign-off run of 35f81fb annotated every one of the 320,686 pins with
+The power check of the sign-off run of b7e0dc8 annotated every one of the 320,596 pins with
 the activity of the ``workload`` test (64 segments over 16 streams, 269,353 ns) and computed
 the power in ``func`` mode at the typical corner (1.20 V, 25 C). The activity comes from a
 simulation without cell delays, so glitch power is left out. The power at the slow and fast
@@ -231,11 +231,11 @@ corners has not been computed, so these figures are estimates.
    * - Share
      - Power (mW)
    * - Total
-     - 145.2
+     - 144.3
    * - Internal, switching, leakage
-     - 108.5, 36.7, 0.025
+     - 108.5, 35.8, 0.025
    * - Clock tree, sequential, combinational, SRAMs
-     - 44.6, 66.8, 21.9, 11.8
+     - 44.5, 66.9, 21.1, 11.8
 
 Frame store
 -----------
@@ -315,13 +315,9 @@ tools read them at your load plus the pin's capacitance, and the check does the 
 points of 1 fF and 94 fF. ``tests/cases/views_bad.sh`` spoils copies of the views and passes
 only when the check fails on each.
 
-The views that ``make signoff`` wrote at 35f81fb failed this check on two faults of the views'
-own scripts, one in the check's reading of clock-to-output and one in the abstract's gaps beside
-the pins. Neither fault touched the models or the design (run record *Hand-off views of the
-third pass*). The views made again from that database with ``make views-final`` at 8913668
-pass the check. All 364 setup and hold values of each model match the routed STA to 0.1 ps,
-and the 252 clock-to-output values to 16.3 ps (slow) and 6.6 ps (fast). In the same run the
-check failed on each of the 13 spoiled copies.
+The views that ``make signoff`` wrote at b7e0dc8 pass the check. All 364 setup and hold values
+of each model match the routed STA to 0.1 ps, and the 252 clock-to-output values to 17.1 ps
+(slow) and 6.8 ps (fast). In the same run the check failed on each of the 13 spoiled copies.
 
 Refreshing the figures
 ----------------------
@@ -342,24 +338,17 @@ register clock arrivals (the ``sink`` rows) in the sign-off's ``sta.tsv`` of eac
 Open items
 ----------
 
-- In the sign-off run of 35f81fb, setup at the slow corner misses by 1.277 ns inside the block
-  (190 of 25,805 endpoints, 58.5 ns in all). The worst path runs from the inverse transform's
-  ``result_row`` register through a chain of fanout buffers to the deshuffler. Hold is met at
-  every corner. The models time the ports alone and don't show this miss.
-- The DRC of the 35f81fb sign-off run is still pending. The last whole DRC run (0c0b2db) found
-  2,530 Metal5 spacing markers at the grid's straps, whose cause is fixed from aabe9bc.
-- In the same run 16 pins exceed the slew limit and 1 the capacitance limit at the slow corner,
-  and 1 the slew limit at the typical corner. The worst are on read-out nets in the port strip
-  whose routes detour. ``_52677_/A2`` has 4.33 ns of slew against 2.51 ns, and ``_52322_/Y``
-  drives 627 fF against 600 fF. One is the read enable ``A_REN`` of ``segment_buffer[0]``
-  (0.70 ns against 0.60 ns).
-- The project's own clock report (``make clock-report`` on the clock tree of 35f81fb) finds the
-  ``axi_clk`` skew at 0.404 ns (slow) and 0.219 ns (fast) against limits of 0.30 and 0.20 ns,
-  and the ``axi_clk`` mean 0.248 ns early of the ``clk`` mean at the slow corner against
-  0.10 ns. The sign-off run finds 7 of 12,520 register clock pins over 150 ps of slew at the
-  typical corner (411 ps at worst). They are the five ``axi_clk`` registers by the register
-  block in the west, ``irq_reg`` and ``s_axi_rvalid_reg``, which share one leaf driven from
-  about 1,200 um away.
+- In the sign-off run of b7e0dc8, setup at the slow corner misses by 0.979 ns inside the block
+  (292 of 25,805 endpoints, 71.8 ns in all). The worst path is the logic of lane 1 from its
+  ``head`` pointer to its write-back select. Hold is met at every corner. The models time the
+  ports alone and don't show this miss.
+- In the same run the read enables ``A_REN`` of ``event_store[0]`` and ``segment_buffer[0]``
+  exceed the SRAM's slew limit at the slow corner (0.90 and 0.70 ns against 0.595 ns), and the
+  first also at the typical corner (0.506 ns against 0.476 ns). No other pin exceeds a slew or
+  capacitance limit, and every register clock pin is within 150 ps of slew.
+- The project's own clock report (``make clock-report`` on the clock tree of b7e0dc8) finds
+  ``clk`` skew at 0.376 ns (slow) and 0.273 ns (fast) against limits of 0.30 and 0.20 ns. The
+  ``axi_clk`` skew and its offset from ``clk`` are within their limits.
 - The models carry no on-chip variation and no slew dependence at the inputs.
 - The kit's extraction rules have one process model, so the slow corner is timed with nominal
   wires rather than the worst case.

@@ -188,3 +188,33 @@ run is in the file named in the last column.
      - 88,112
      - 1,712,226
      - eco_slew.rst
+   * - fourth pass to GDS with the ECO (b7e0dc8), ``make signoff``, release 1.0
+     - GDS, whole sign-off run
+     - -0.98 (sign-off, extracted)
+     - -71.8
+     - +0.052 (fast, extracted)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 88,055
+     - 1,715,642
+     - fourth_pass.rst
+   * - slew and load mending in the routed ECO, on the b7e0dc8 routed database (392ebe9)
+     - routed ECO database
+     - -0.98 (ECO's extraction)
+     - -71.7
+     - +0.052 (fast, extracted)
+     - not run
+     - 0 router violations
+     - 88,058
+     - not kept
+     - eco_slew.rst
+   * - second ECO round on the ECO's own database of b7e0dc8 (392ebe9)
+     - stopped in setup buffering (RSZ-0074)
+     - -0.79 (estimate, before it stopped)
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not kept
+     - fourth_pass.rst
