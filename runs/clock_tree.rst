@@ -233,3 +233,121 @@ Not run or not met
 - The rounds took about 12 minutes on a trial of the tree step, on a loaded machine.
 - Nothing after the tree stage was run. Whether the router keeps the copies' long nets on the
   layers the estimate assumes, and the offset on extracted wires, are unchecked.
+
+Port strip under the tile buffers
+---------------------------------
+
+The fourth pass raised the tile buffers over a 150 um port strip, and its tree stage then failed
+the clock report on ``clk`` skew, 0.376 ns against 0.30 ns at the slow corner and 0.273 ns
+against 0.20 ns at the fast one. At the previous placement the same flow gave 0.230 / 0.180 ns.
+
+Cause
+~~~~~
+
+The late tail was the strip's registers (``fs_data``, ``fs_addr``, ``readout.queue_data``,
+``out_skid.spare_data``) and those in the gap between the two tile buffers. The tree builder
+moves a buffer that falls on a macro to the macro's nearest edge, so the last buffer of each of
+those branches stood on the north edge of the SRAM halo, about 250 um from the leaves it drives,
+and its net ran round the SRAM to them. The latest register of the slow corner shows it::
+
+   fs_data[15]_reg/CLK at (1347, 11) um, 3.883 ns
+   clkbuf_leaf_1131_clk_regs (buf_8) at (1367, 49)    in 3.643  out 3.881
+   clkbuf_8_140__f_clk_regs (buf_16) at (1576, 325)   in 3.338  out 3.486   6 leaves, net 549 um
+   clkbuf_7_70_0_clk_regs (buf_8) at (1558, 328)      in 3.169  out 3.333
+
+The wire from that driver to the leaf took 0.157 ns, and the leaf, with the slow edge at its
+input, took 0.238 ns against about 0.13 ns elsewhere. Seven drivers stood that way on the north
+edge of the two halos (``clkbuf_8_10``, ``8_12``, ``8_14``, ``8_34``, ``8_38``, ``8_140`` and
+``8_142``), with 35 to 46 registers each at 3.72 to 3.87 ns against a mean of 3.648 ns. The
+early end (3.507 ns, ``regs.file.framing_errors`` by the register block) is an ordinary short
+branch. The figures are placement estimates at the slow corner on ``cts.odb`` of the fourth
+pass, read in an OpenROAD session outside the flow.
+
+Change
+~~~~~~
+
+After the clock gate stages, each buffer that drives leaf buffers is moved onto the centre of
+its leaves when its registers' mean arrives more than 0.10 ns after the core mean at the slow
+corner or more than 0.06 ns after it at the fast one. The long wire then lies on the parent's
+net, which drives one input at its far end instead of six, and the leaves see a sharp edge. The
+fast corner has the lower limit because wire, whose estimate hardly changes with the corner, is
+a larger share of its delay.
+
+Two other remedies were tried and not taken. They ran in OpenROAD sessions outside the flow
+that changed the tree of the fourth pass's ``cts.odb`` in memory and measured every register's
+arrival at both corners, without legalizing or repairing. Hanging
+a late driver on its grandparent's net, one stage earlier, gave 0.269 / 0.234 ns after one
+round. Further rounds loaded the upper nets and reached 0.568 ns at the slow corner. Swapping
+the sizes of a moved driver and its smaller parent gave 0.283 / 0.218 ns against 0.283 / 0.216
+for the move alone.
+
+Run
+~~~
+
+The run is ``FLOW_BUILD=/var/cache/dvdec/skew4 STAGE_THREADS=8 openroad -exit flow/cts.tcl``
+with the flow of a1c729c, on the detailed placement of the fourth pass at b7e0dc8. The row
+before is that pass's own tree stage. Clock figures are ``scripts/clock_report.tcl`` in
+``func`` mode with ``CLOCK_DB``, ``CLOCK_CORNER`` and ``CLOCK_MODE`` set as ``make clock-report``
+sets them, and setup, hold and cells are those of ``cts.rpt``. All are placement estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 13 13 13 13 12 12
+
+   * - Run
+     - ``clk`` skew, slow / fast (ns)
+     - ``clk`` insertion min / max, slow (ns)
+     - ``clk`` insertion min / max, fast (ns)
+     - ``axi_clk`` skew and offset, slow / fast (ns)
+     - Setup WNS / TNS, slow (ns)
+     - Hold, slow / fast (ns)
+   * - b7e0dc8, fourth pass
+     - 0.376 / 0.273
+     - 3.507 / 3.883
+     - 1.795 / 2.068
+     - 0.045, -0.014 / 0.019, +0.046
+     - -0.530 / -29.9
+     - +0.026 / +0.044
+   * - a1c729c, leaf drivers moved
+     - 0.278 / 0.218
+     - 3.526 / 3.804
+     - 1.807 / 2.025
+     - 0.026, -0.019 / 0.021, +0.044
+     - -0.530 / -29.9
+     - +0.026 / +0.044
+
+The ``clk`` mean stayed at 3.648 ns slow and moved from 1.899 to 1.897 ns fast. The SRAM leads
+are unchanged (mean 0.493 ns slow, 0.242 ns fast), the widest clock net still drives 8 pins in
+2,985 clock nets, and the stage ends with 86,550 cells against 86,569. Shift mode at the fast
+corner gave the same clock figures as ``func``. The tree stage moved 74 drivers, 11 of the core
+tree, 9 of the transform bank's tree and 54 entry buffers of the coefficient bank, whose moves
+were of a few microns::
+
+   Clock tree: clkbuf_8_140__f_clk_regs, 46 registers at 3.905 ns slow, 2.079 ns fast, moved onto its 6 leaves
+   Clock tree: clkbuf_8_38__f_clk_regs, 46 registers at 3.887 ns slow, 2.062 ns fast, moved onto its 6 leaves
+   Clock tree: clkbuf_5_10__f_stage3.idct.bank.bank_clk, 35 registers at 3.844 ns slow, 2.075 ns fast, moved onto its 5 leaves
+   Clock tree: 74 leaf drivers moved
+
+The ``axi_clk`` copies settled as before, after five rounds that did not converge, and 13 trims
+against 12::
+
+   Clock tree: round 4, 51 axi_clk registers, offset 0.343 ns slow, 0.153 ns fast
+   Clock tree: 5 axi_clk registers, 11 copies, offset -0.012 ns slow, 0.025 ns fast
+   Clock tree: 51 axi_clk registers, 17 copies, offset -0.019 ns slow, 0.046 ns fast
+
+Setup repair started from the same worst path in both runs (-0.619 ns on
+``stage2.g_lane[1].lane/wb_select[14]_reg/D``, TNS -350.0 against -350.2 ns).
+
+Not run or not met
+~~~~~~~~~~~~~~~~~~
+
+- The fast corner still fails, at 0.218 ns against 0.20 ns. The latest register is now
+  ``stage3.idct.bank.entry[540]_reg`` at 2.025 ns, in the north-west corner of the transform
+  bank's gated tree, whose path carries the gate's delay stage and branch nets of 250 to 400 um. The strip's registers now arrive at 1.99 to 2.00 ns. The earliest is
+  ``stage3.idct.transform.product[54]_reg`` at 1.807 ns. A remedy for the bank's far corner
+  was not found within the time of this study.
+- The slow corner passes with 22 ps to spare. Only one tree run was made on this placement.
+- Nothing after the tree stage was run. The move rests on placement estimates, and whether the
+  router keeps the strip's clock nets short round the SRAM is unchecked.
+- The ``event_store[0]`` read enable still misses slew at this stage (0.71 ns against 0.60 ns),
+  as in the fourth pass's own tree stage.
