@@ -285,7 +285,7 @@ The core tree is an H-tree that OpenROAD's tree builder grows from one ``sg13g2_
 through ``buf_8`` and ``buf_16`` stages, with leaf clusters of at most 8 registers within 50 um,
 because the kit's fanout limit of 8 holds on clock nets too. The 129 clock gates sit on a tree
 of their own from the same root net, and each gate drives its registers through a small tree.
-After the builder, the flow makes five changes, in this order:
+After the builder, the flow makes four changes, in this order:
 
 - Every register that the builder left on a branch net, as a cluster of one, gets a ``buf_8``
   leaf of its own. On the routed database of aabe9bc such a register
@@ -293,11 +293,6 @@ After the builder, the flow makes five changes, in this order:
   slew at the typical corner, where the placement estimate gave 89 ps.
 - Each clock gate whose registers arrive at least 0.06 ns ahead of the core mean gets one
   ``buf_4`` stage (about 0.13 ns) in front of its clock pin.
-- Each buffer that drives leaf buffers and whose registers arrive more than 0.10 ns after the
-  core mean at the slow corner, or 0.06 ns at the fast one, is moved onto the centre of its
-  leaves. The builder puts a buffer that falls on an SRAM at the SRAM's nearest edge, so the
-  drivers of the port strip's leaves stood north of the tile buffers, about 550 um of wire
-  from their leaves.
 - The builder's ``axi_clk`` tree is replaced by copies of core clock paths, one for each group
   of AXI registers (below).
 - Each SRAM clock pin is hung on the tree about 0.5 ns ahead of the registers.

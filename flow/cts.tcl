@@ -196,91 +196,6 @@ for {set round 0} {$round < 3} {incr round} {
   set core_latency [register_latency clk]
 }
 
-# Mean late arrival of the rising edge over the given clock pins, at each corner
-proc corner_means {pins} {
-  sta::worst_slack -max
-  set arrivals [dict create]
-  foreach pin $pins {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    set latest [dict create]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock} [$path tag] -> corner]} continue
-      set arrival [$path arrival]
-      if {![dict exists $latest $corner] || $arrival > [dict get $latest $corner]} {
-        dict set latest $corner $arrival
-      }
-    }
-    $paths finish
-    dict for {corner arrival} $latest {
-      dict lappend arrivals $corner $arrival
-    }
-  }
-  set means [dict create]
-  dict for {corner values} $arrivals {
-    dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]
-  }
-  return $means
-}
-
-proc centre {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
-}
-
-# Move each late leaf driver onto the centre of its leaves
-# The tile buffers stand over the port strip, and the tree builder moves buffers that fall on an
-# SRAM to its nearest edge, so the last buffers of the strip's branches stand north of the halo
-# and their nets run about 550 um round the SRAM to the leaves. On the placement of b7e0dc8 the
-# strip's registers came 0.23 ns behind the core mean at the slow corner and 0.16 ns at the fast
-# one, where wire is a larger share of the delay, hence the lower limit there.
-set late_limits {slow 0.10 fast 0.06}
-set core_means [corner_means [lmap pin [all_registers -clock clk -clock_pins] {
-  expr {[[[$pin instance] cell] name] in $sram_masters ? [continue] : $pin}
-}]]
-set driver_pins [dict create]
-foreach pin [all_registers -clock clk -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} continue
-  set leaf [net_driver [$iterm getNet]]
-  if {$leaf eq "NULL" || ![string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]]} continue
-  set driver [net_driver [[[$leaf getInst] findITerm A] getNet]]
-  if {$driver ne "NULL"} {
-    dict lappend driver_pins [[$driver getInst] getName] $pin
-  }
-}
-set drivers_moved 0
-dict for {name pins} $driver_pins {
-  set driver [$block findInst $name]
-  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-  set means [corner_means $pins]
-  set late 0
-  dict for {corner limit} $late_limits {
-    if {[dict get $means $corner] - [dict get $core_means $corner] > $limit} {
-      set late 1
-    }
-  }
-  if {!$late} continue
-  set leaves [lmap iterm [[[$driver findITerm X] getNet] getITerms] {
-    expr {[$iterm getInst] eq $driver ? [continue] : $iterm}
-  }]
-  $driver setLocation {*}[centre $leaves]
-  puts [format "Clock tree: %s, %d registers at %.3f ns slow, %.3f ns fast, moved onto its %d leaves" \
-    $name [llength $pins] [dict get $means slow] [dict get $means fast] [llength $leaves]]
-  incr drivers_moved
-}
-puts "Clock tree: $drivers_moved leaf drivers moved"
-join_fences "Clock tree"
-legalize
-estimate_parasitics -placement
-set core_latency [register_latency clk]
-
 # Copy core clock paths for the AXI clock
 # Paths between the two clocks are timed as synchronous, so axi_clk must reach its registers at the
 # core mean at every corner. Much of the core tree's delay is wire, which a delay of cells alone
@@ -354,6 +269,17 @@ foreach iterm $axi_sinks {
     }
   }
   set axi_groups [linsert $apart end $near]
+}
+
+proc centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
 }
 
 proc clock_path {iterm} {
@@ -549,6 +475,33 @@ foreach group $axi_groups {
 }
 dict for {copy parent} $parents {
   dict set parents $copy [dict get $copies $parent]
+}
+
+# Mean late arrival of the rising edge over the given clock pins, at each corner
+proc corner_means {pins} {
+  sta::worst_slack -max
+  set arrivals [dict create]
+  foreach pin $pins {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    set latest [dict create]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock} [$path tag] -> corner]} continue
+      set arrival [$path arrival]
+      if {![dict exists $latest $corner] || $arrival > [dict get $latest $corner]} {
+        dict set latest $corner $arrival
+      }
+    }
+    $paths finish
+    dict for {corner arrival} $latest {
+      dict lappend arrivals $corner $arrival
+    }
+  }
+  set means [dict create]
+  dict for {corner values} $arrivals {
+    dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]
+  }
+  return $means
 }
 
 proc group_offsets {group} {

@@ -266,7 +266,7 @@ pass, read in an OpenROAD session outside the flow.
 Change
 ~~~~~~
 
-After the clock gate stages, each buffer that drives leaf buffers is moved onto the centre of
+In the trial (a1c729c), after the clock gate stages, each buffer that drives leaf buffers is moved onto the centre of
 its leaves when its registers' mean arrives more than 0.10 ns after the core mean at the slow
 corner or more than 0.06 ns after it at the fast one. The long wire then lies on the parent's
 net, which drives one input at its far end instead of six, and the leaves see a sharp edge. The
@@ -347,7 +347,50 @@ Not run or not met
   ``stage3.idct.transform.product[54]_reg`` at 1.807 ns. A remedy for the bank's far corner
   was not found within the time of this study.
 - The slow corner passes with 22 ps to spare. Only one tree run was made on this placement.
-- Nothing after the tree stage was run. The move rests on placement estimates, and whether the
-  router keeps the strip's clock nets short round the SRAM is unchecked.
+- The tree was then taken through global routing, below, where the move did not hold.
 - The ``event_store[0]`` read enable still misses slew at this stage (0.71 ns against 0.60 ns),
   as in the fourth pass's own tree stage.
+
+
+Judged at global routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of a1c729c was taken through the global-routing stage of the flow in the same build
+folder (``FLOW_BUILD=<folder> STAGE_THREADS=8 openroad -exit flow/groute.tcl``), and the clock
+report was read on both global-routed databases (``CLOCK_DB=<folder>/groute.odb``), where it
+estimates the wires from the global routes. The fourth pass's own ``groute.odb`` is the
+reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routes
+     - ``clk`` skew, slow / fast (ns)
+     - ``clk`` insertion max, slow (ns)
+     - Setup WNS / TNS, slow (ns)
+     - Hold, slow / fast (ns)
+   * - fourth pass (b7e0dc8)
+     - 0.349 / 0.185
+     - 3.091
+     - -1.004 / -163.4
+     - +0.018 / +0.023
+   * - leaf drivers moved (a1c729c)
+     - 0.457 / 0.208
+     - 3.204
+     - -1.002 / -173.1
+     - +0.034 / +0.031
+
+::
+
+   clk flops 12463 insertion_min_ns 2.747 insertion_mean_ns 2.868 insertion_max_ns 3.204 skew_ns 0.457
+   Clock report: FAIL: clk skew 0.457 ns over 0.300
+
+On the global routes the move makes the skew worse by 0.11 ns at the slow corner. The moved
+drivers stand on the leaves' side of the tile buffers, so the net from their parents now runs
+round the SRAM instead, and the placement estimate, which draws a straight line across the
+SRAM, does not see it. The move was taken out of the flow again, and the tree of b7e0dc8 stands.
+
+On the same global routes the report also reads the ``axi_clk`` mean 0.166 ns early of the
+``clk`` mean at the slow corner and ``tile_buffer[1]`` leading by 0.33 ns, both outside their
+limits, where the tree-stage report passes them. The project's clock report reads the tree
+database, as its limits were set on the placement estimate, so these figures are not judged.
