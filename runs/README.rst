@@ -218,3 +218,13 @@ run is in the file named in the last column.
      - not kept
      - not kept
      - fourth_pass.rst
+   * - late leaf drivers moved onto their leaves, on the b7e0dc8 placement (a1c729c, not kept)
+     - global routing
+     - -1.00 (global route)
+     - -173.1
+     - +0.031 (fast, global route)
+     - 0
+     - not run
+     - 86,550 at the tree
+     - not kept
+     - clock_tree.rst
