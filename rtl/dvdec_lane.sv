@@ -348,6 +348,31 @@ module dvdec_lane (
                          (head_known && region == head_region) ? head_cursor : tag_cursor[head_tag];
   assign tail_word = region_base(tail_region) + {4'd0, tail_cursor[5:2]};
 
+  // Hold the region under the head for the cursor writes
+  // KEEP_SPLIT and CURSOR_WRITE follow a state in which the head cannot move
+  // and no fragment arrives, so the head's region and cursor are those of the
+  // cycle before. Reading them from registers keeps the tag search off the
+  // write-back's entry decode (the held_write assertion checks it).
+  logic       held_found;
+  logic [4:0] held_region;
+  logic [5:0] held_tag_cursor;
+  logic [5:0] held_cursor;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_found <= 1'b0;
+      held_region <= 5'd0;
+      held_tag_cursor <= 6'd0;
+    end else begin
+      held_found <= head_found;
+      held_region <= region;
+      held_tag_cursor <= tag_cursor[head_tag];
+    end
+  end
+
+  assign held_cursor = (held_region == tail_region) ? tail_cursor :
+                       (head_known && held_region == head_region) ? head_cursor : held_tag_cursor;
+
   // Form the slot of tags 0 and 1 apart and pick one late, for the codeword loop
   logic [1:0][5:0] first_cursor;
   logic [1:0][7:0] first_word;
@@ -586,9 +611,12 @@ module dvdec_lane (
   assign scope_blocks = scope[3] ? 30'h3FFF_FFFF : (30'h3F << (6 * int'(scope[2:0])));
 
   logic [29:0] waiting;
+  logic [29:0] next_select;
   logic        next_found;
   logic [4:0]  next_user;
 
+  // Form the next user's read select one-hot from the search itself, so that
+  // the index is not encoded and then decoded again on the way to the port
   always_comb begin
     next_found = 1'b0;
     next_user = 5'd0;
@@ -598,6 +626,12 @@ module dvdec_lane (
         next_found = 1'b1;
         next_user = 5'(i);
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 30; i++) begin
+      next_select[i] = waiting[i] && ((waiting & ((30'd1 << i) - 30'd1)) == 30'd0);
     end
   end
 
@@ -679,17 +713,17 @@ module dvdec_lane (
       end
       KEEP_SPLIT: begin
         store_valid = 1'b1;
-        store_index = region;
+        store_index = held_region;
         store_cursor = 1'b1;
-        store_cursor_value = region_cursor;
+        store_cursor_value = held_cursor;
       end
       // Write back the region under the head, or else the last region
       // written, whose area can still hold spare bits for pass 3.
       CURSOR_WRITE: begin
         store_valid = 1'b1;
-        store_index = head_found ? region : tail_region;
+        store_index = held_found ? held_region : tail_region;
         store_cursor = 1'b1;
-        store_cursor_value = head_found ? region_cursor : tail_cursor;
+        store_cursor_value = held_found ? held_cursor : tail_cursor;
       end
       default: begin
         store_valid = 1'b0;
@@ -913,6 +947,11 @@ module dvdec_lane (
   read_select_entry: assert property (@(posedge clk) disable iff (!rst_n)
     table_request |-> table_select == (30'd1 << ((state == LOAD_TAIL) ? tail_region :
                                                  (state == LOAD_SPLIT) ? split_region : user)));
+
+  // Check the held region against the tag search where a cursor write loads
+  held_write: assert property (@(posedge clk) disable iff (!rst_n)
+    (state == KEEP_SPLIT || state == CURSOR_WRITE) && !store_loaded |->
+      held_found == head_found && (!head_found || (held_region == region && held_cursor == region_cursor)));
 
   // Check the pop copies
   pop_copies: assert property (@(posedge clk) disable iff (!rst_n)
@@ -1141,7 +1180,7 @@ module dvdec_lane (
           if (next_found) begin
             user <= next_user;
             user_valid <= 1'b1;
-            table_select <= 30'd1 << next_user;
+            table_select <= next_select;
             state <= LOAD_USER;
           end else if (runout) begin
             state <= FLUSH;
