@@ -140,6 +140,20 @@ own. The lanes' write-back owns the entry only at the end of pass 1 and the allo
 that, so they never write the same field in one cycle. If they did, the allocator's write
 would win, and an assertion checks that it never happens.
 
+A lane's write-back leaves from registers. The write is formed in the first cycle of a write
+state, goes out in the next with the entry one-hot, so that the table's write enables start at
+a register, and is held until the port takes it. It is seen at every read port in the cycle
+after the port takes it, as the allocator's hops are. Two writes carry a cursor for the region
+under the head: the split region's cursor when a pass-2 or pass-3 job runs out of bits, and
+the cursor written after the unused bits go back. Each follows a state in which the head cannot
+move and no fragment arrives, and a pop removes only a used tag, so the region under the head
+and its cursor equal those of the cycle before. The lane therefore keeps them in registers
+loaded every cycle and forms these two writes from the registers, which keeps the tag search
+out of the entry decode. An assertion compares the registers with the search in each such
+write. The next user's read select is formed one-hot from the search of unfinished blocks in
+the same way. Neither change moves a write or a read by a cycle, so the cycle counts are
+unchanged.
+
 With ``LANES`` = 3, stage 2 takes about 450 cycles for an ordinary segment. A segment whose bits
 are mostly decoded in pass 3 by one lane takes longest. The worst seen in the unit bench is
 1,044 cycles, on a directed segment whose first two macroblocks hold only EOBs. This is an
