@@ -198,6 +198,16 @@ run is in the file named in the last column.
      - 88,055
      - 1,715,642
      - fourth_pass.rst
+   * - fifth pass, lane write-back from held registers (1f690cc), ``make signoff``
+     - GDS, sign-off run not seen to end
+     - -0.99 (sign-off, extracted)
+     - -32.3
+     - +0.045 (fast, tree stage)
+     - 0
+     - 0 router violations, DRC not seen
+     - 87,731
+     - not read
+     - fifth_pass.rst
    * - slew and load mending in the routed ECO, on the b7e0dc8 routed database (392ebe9)
      - routed ECO database
      - -0.98 (ECO's extraction)
