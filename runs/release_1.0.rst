@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``dvdec`` is commit 773bf63, tagged ``release-1.0``. It is b7e0dc8 with the
+Release 1.0 of ``dvdec`` is commit 773bf63. It is b7e0dc8 with the
 figures of that commit's whole run written to ``runs/signoff.csv`` by ``--record``. The block
 is **not signed off**: setup at the slow corner and the slew at two SRAM read enables are open,
 and the release bars fail on them. The release is made from the routed database of the fourth
