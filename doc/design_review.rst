@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it and who were given
-only the requirements and the plan. A second reading of the plan added four cases (S1 to S4).
+only the requirements and the plan. A second reading of the plan added four cases (S1 to S4). A reading of the lane section after the held write-back change of 1f690cc, given only the requirements and the plan, added L1 to L8, which are still open.
 Each row gives the failing case, its severity, the fix now in the specification and the test or
 run that covers it. Where a cover has not run yet, the README's results table and
 ``signoff/pending`` say so.
@@ -131,3 +131,54 @@ run that covers it. Where a cover has not run yet, the README's results table an
      - An error ends the block at the bad codeword's first bit, and the area being read gives no
        more spare bits (see the plan, codeword errors).
      - Bench run ``errors`` (codeword errors, bit-exact output).
+   * - L1
+     - A lane's cursor write after a return can meet an allocator hop on the same donor, and the
+       plan does not say which fields each writer owns after pass 1 or that the lane makes no
+       request until its write is seen.
+     - Serious
+     - Open. The plan's lane section is not yet amended.
+     - Locked bench runs ``spill`` and ``stalls`` pass with ``held_write``. The directed pass-3
+       case with the write port held 0, 1 and 3 cycles is not written.
+   * - L2
+     - The next user's read select could pick the current block again while its write-back is
+       held by the port, and "written back" is not defined as formed or taken.
+     - Serious
+     - Open. The plan is not yet amended.
+     - Bench runs ``stalls`` (seeds 1 and 2) pass. A unit bench holding the write port 1 to 5
+       cycles with three lanes finishing together is not written.
+   * - L3
+     - The plan does not say when an event's slot is counted, so a held cursor could be one slot
+       short under an event writer stall.
+     - Moderate
+     - Open. The plan is not yet amended.
+     - ``held_write`` compares the held cursor with the live one in every cursor write of the
+       bench runs. A directed stall of the event writer is not written.
+   * - L4
+     - Grants still in flight when a job ends, and the bits after a codeword error in a donor,
+       are not described against the held registers and the returns.
+     - Serious
+     - Open. The plan is not yet amended.
+     - Bench run ``errors`` passes bit-exact. A donor-area error during a multi-hop request is
+       not written.
+   * - L5
+     - With no region under the head (bits run out at a codeword's end) the cursor write's entry
+       is not described.
+     - Moderate
+     - Open. The RTL writes the last region written then, which the plan does not yet say.
+     - Not covered by a directed case.
+   * - L6
+     - Reset in mid-segment and inside a write state is not described for stage 2.
+     - Moderate
+     - Open. The plan is not yet amended.
+     - Bench run ``reset`` (reset at word 50) and ``make reset-check``. Reset inside a write
+       state is not covered.
+   * - L7
+     - A pop of a used tag in the cycle before the write.
+     - None found
+     - The held registers keep the region and cursor values, not a tag index.
+     - ``held_write`` in every bench run.
+   * - L8
+     - A format change between segments.
+     - None found
+     - None needed.
+     - Bench run ``format``.
