@@ -160,6 +160,16 @@ are mostly decoded in pass 3 by one lane takes longest. The worst seen in the un
 observed figure, not a proven bound. Such a segment holds the input back for its extra cycles,
 and nothing is lost.
 
+The codeword loop (the window head, the code length and the shift) sets a lane's rate of one
+codeword a cycle, and it is the deepest logic in the lane. Splitting it over two cycles would
+cost about one cycle for every codeword that a lane decodes. The reference model places 442
+events a segment on average in the bench's ``workload`` case (349 to 502, EOBs included),
+shared by three lanes, so an ordinary segment would take about 150 cycles more (the bench's
+577 to about 730, against the limit of 1,024). The directed segment above, decoded mostly by
+one lane, would grow by nearly one cycle for each of its codewords. These are estimates from
+the model's event counts, not bench runs. The loop is therefore kept in one cycle and closed by
+synthesis and placement.
+
 Event store
 -----------
 
@@ -291,6 +301,40 @@ earlier point of the tree, about 0.5 ns ahead of the registers, and hold buffers
 rest. The stream and frame-store ports have 2.8 ns of input and output delay against the
 mean clock arrival, which leaves 4.0 ns less the 0.21 ns uncertainty for one register and a
 short path at each port. The AXI ports have 7.0 ns on ``axi_clk``.
+
+Setup is judged at detailed placement with ideal clocks, and the later stages take a share of
+each path's slack. The worst path of each whole pass, at the slow corner in ``func``, lost this
+much from detailed placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Pass (commit)
+     - Detailed placement (ns)
+     - Clock tree (ns)
+     - Global routing, repaired (ns)
+     - Sign-off, extracted (ns)
+   * - Fourth (b7e0dc8)
+     - -0.424
+     - -0.530
+     - -1.004
+     - -0.979
+   * - Fifth (1f690cc)
+     - -0.695
+     - -0.917
+     - -1.339
+     - -0.986
+
+The tree with its derates on the unshared clock took 0.11 and 0.22 ns. Global routing's
+estimate reads 0.4 to 0.5 ns worse again after its repair, and the extraction then gives most
+of that back, so the estimate at global routing is a bound and not a forecast. From detailed
+placement to sign-off the worst path lost 0.56 and 0.29 ns. (The third pass lost 0.77 ns, most
+of it on routes detouring round the tile buffers, which the taller port strip removed.) The
+bar is therefore +0.6 ns of ideal-clock slack at detailed placement for every path group, and
+no negative slack at the end of global routing. A group that misses the bar at placement is
+closed in the RTL or the floorplan rather than left to repair. These figures come from two
+passes, so the bar is an estimate, and each new pass is compared with it.
 
 Clock tree
 ----------
