@@ -143,9 +143,15 @@ run that covers it. Where a cover has not run yet, the README's results table an
      - The next user's read select could pick the current block again while its write-back is
        held by the port, and "written back" is not defined as formed or taken.
      - Serious
-     - Open. The plan is not yet amended.
-     - Bench runs ``stalls`` (seeds 1 and 2) pass. A unit bench holding the write port 1 to 5
-       cycles with three lanes finishing together is not written.
+     - The plan (stage 2, lane write-back) defines written back as taken by the port: the lane
+       leaves a write state only in that cycle, every read port sees the entry from the next,
+       and the scheduler's pass-2 start and the next-user search read the status from the
+       table, so neither acts on a write the port still holds.
+     - Bench runs ``stalls`` (seeds 1 and 2) pass. Unit case ``three_finish`` in ``make unit``
+       (``stage2_l2_hold1`` to ``stage2_l2_hold5``): the write port held 1 to 5 cycles, all
+       three lanes offering their write-backs at once (4 to 32 cycles), bit-exact events,
+       error count and table after pass 3, and no table read or spill job start meeting a
+       write not yet taken. Ran and passed.
    * - L3
      - The plan does not say when an event's slot is counted, so a held cursor could be one slot
        short under an event writer stall.

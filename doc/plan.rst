@@ -154,6 +154,14 @@ write. The next user's read select is formed one-hot from the search of unfinish
 the same way. Neither change moves a write or a read by a cycle, so the cycle counts are
 unchanged.
 
+A write-back is written back in the cycle the port takes it, not when it is formed or offered.
+The port takes one lane a cycle, round robin, and may leave a lane's write waiting any number of
+cycles. The lane leaves the write state only in the cycle its write is taken, and every read port
+sees the entry from the next cycle. The scheduler's test that a macroblock's six blocks have
+written back, and a lane's search for its next user, both read the status in the table, so
+neither acts on a write that the port still holds; the search also looks only at blocks after
+the current user. A wait at the port delays the decode but never changes what is decoded.
+
 With ``LANES`` = 3, stage 2 takes about 450 cycles for an ordinary segment. A segment whose bits
 are mostly decoded in pass 3 by one lane takes longest. The worst seen in the unit bench is
 1,044 cycles, on a directed segment whose first two macroblocks hold only EOBs. This is an

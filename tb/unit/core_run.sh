@@ -55,6 +55,24 @@ python3 tb/unit/stage2_vectors.py --out "$out/stage2.hex"
 segments=$(wc -l < "$out/stage2.hex.names")
 run stage2 "$out/stage2/stage2" +vectors="$out/stage2.hex" +segments="$segments"
 
+# Run the directed segments of the review rows on the lane's held write-back
+# (doc/design_review.rst, L1 to L6) with the write-back port held, the event writer
+# stalled or a reset inside a lane state; each run needs the case it names reached
+echo "core_run: stage 2 review cases"
+directed() {
+    python3 tb/unit/stage2_vectors.py --directed --only "$1" --out "$out/stage2_$1.hex" > /dev/null
+}
+case_run() {
+    segment=$1
+    name=$2
+    shift 2
+    run "stage2_$name" "$out/stage2/stage2" +vectors="$out/stage2_$segment.hex" +segments=1 "$@"
+}
+directed three_finish
+for hold in 1 2 3 4 5; do
+    case_run three_finish "l2_hold$hold" +wb_hold=$hold +need_writers=3
+done
+
 # Run stage 3 on the model's event store images, with and without tile stalls
 echo "core_run: stage 3"
 python3 tb/unit/io_vectors.py stream "$out/mixed" --seed 1

@@ -84,6 +84,30 @@ def pass3_segment():
     return [("pass3", dv_encoder.directed_segment(0, 0, blocks))]
 
 
+SHORT = dv_encoder.ENCODE[(0, 1)] + "0"
+
+
+def shorts(count):
+    return SHORT * count + dv_tables.EOB_CODE
+
+
+def three_finish_segment():
+    # Review row L2: in macroblocks 0 to 3 the first two blocks of every three hold two
+    # codewords more than the third, so the three lanes of pass 1 end together and, with the
+    # write port held a cycle or more, all three offer their write-backs at once. In
+    # macroblock 4 three blocks overflow, so one pass-2 job and then pass 3 go from user to
+    # user through SPILL_EOB and NEXT_USER.
+    blocks = []
+    for block in range(4 * dv_tables.MACROBLOCK_BLOCKS):
+        blocks.append(shorts(10 if block % 3 == 2 else 12))
+    blocks += [shorts(62), shorts(62), shorts(3), shorts(3), shorts(50), shorts(3)]
+    return [("three_finish", dv_encoder.directed_segment(1, 2, blocks))]
+
+
+def directed_segments():
+    return three_finish_segment()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default="tests/cases")
@@ -92,8 +116,19 @@ def main():
     parser.add_argument("--tight", type=int, default=16)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--limit", type=int, default=0, help="keep at most this many case segments")
+    parser.add_argument("--directed", action="store_true",
+                        help="write only the directed segments of the review rows")
+    parser.add_argument("--only", default="", help="with --directed, write only the segment of this name")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+
+    if arguments.directed:
+        segments = [segment for segment in directed_segments()
+                    if arguments.only in ("", segment[0])]
+        if not segments:
+            parser.error("no directed segment named %s" % arguments.only)
+        write(segments, arguments.out)
+        return
 
     segments = case_segments(arguments.cases)
     if arguments.limit:
