@@ -136,9 +136,17 @@ run that covers it. Where a cover has not run yet, the README's results table an
        plan does not say which fields each writer owns after pass 1 or that the lane makes no
        request until its write is seen.
      - Serious
-     - Open. The plan's lane section is not yet amended.
-     - Locked bench runs ``spill`` and ``stalls`` pass with ``held_write``. The directed pass-3
-       case with the write port held 0, 1 and 3 cycles is not written.
+     - The plan (stage 2) gives the allocator the spare count after pass 1 and the lanes the
+       other fields, lets a return's write meet a lane's cursor write on one entry since they
+       write different fields, has a lane's cursor writes taken before its job ends and so
+       before any other lane is handed bits from that donor, and has a lane ask for bits only
+       in RUN, never with a write outstanding.
+     - Locked bench runs ``spill`` and ``stalls`` pass with ``held_write``. Unit cases
+       ``pass3_cursor`` and ``pass3`` in ``make unit`` (``stage2_l1_cursor_hold0/1/3/8``,
+       ``stage2_l1_pass3_hold0/1/3/8``): the write port held 0, 1, 3 and 8 cycles; in
+       ``pass3_cursor`` block 7's cursor is written after a return (beside the return's own
+       write twice) and pass 3 then hops block 7 four times; bit-exact events, table after
+       pass 3, and no hop or request meeting a lane write not taken. Ran and passed.
    * - L2
      - The next user's read select could pick the current block again while its write-back is
        held by the port, and "written back" is not defined as formed or taken.

@@ -162,6 +162,18 @@ written back, and a lane's search for its next user, both read the status in the
 neither acts on a write that the port still holds; the search also looks only at blocks after
 the current user. A wait at the port delays the decode but never changes what is decoded.
 
+After pass 1 the allocator's port owns each entry's spare count, through its hops and returns,
+and the lanes' write-back owns the status, coefficient index, split codeword, tail region and
+cursor. A lane writes a spare count only at the end of pass 1, for its own block, in the same
+write that ends the block's pending status, so before its macroblock's pass 2 can start. A
+return's write may land on an entry in the cycle a lane forms its cursor write for it; the two
+write different fields. A hop reads the donor's cursor into the fragment, so a lane's cursor
+writes, after its returns at the end of a pass-2 or pass-3 job and when a job runs out of bits,
+are taken before the job ends; another lane can be handed bits from that donor only after the
+end, because pass 2 of a macroblock runs on one lane and pass 3 starts once every pass 2 has
+ended. A lane asks the allocator for bits only in RUN, so never with a write of its own
+outstanding.
+
 With ``LANES`` = 3, stage 2 takes about 450 cycles for an ordinary segment. A segment whose bits
 are mostly decoded in pass 3 by one lane takes longest. The worst seen in the unit bench is
 1,044 cycles, on a directed segment whose first two macroblocks hold only EOBs. This is an

@@ -72,6 +72,12 @@ directed three_finish
 for hold in 1 2 3 4 5; do
     case_run three_finish "l2_hold$hold" +wb_hold=$hold +need_writers=3
 done
+directed pass3_cursor
+directed pass3
+for hold in 0 1 3 8; do
+    case_run pass3_cursor "l1_cursor_hold$hold" +wb_hold=$hold +need_cursor_hops=1
+    case_run pass3 "l1_pass3_hold$hold" +wb_hold=$hold
+done
 
 # Run stage 3 on the model's event store images, with and without tile stalls
 echo "core_run: stage 3"

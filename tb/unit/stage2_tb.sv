@@ -228,6 +228,8 @@ module stage2_tb;
 
   // Follow the events as lanes form them, and check the plan's rules on every edge
   int next_slot [30];
+  logic [LANES-1:0] formed_in_cursor_write;
+  logic [LANES-1:0] formed_headless;
   logic [29:0] returned_cursor;
   int protocol_errors;
   int most_writers;
@@ -309,15 +311,22 @@ module stage2_tb;
             protocol_error($sformatf("lane %0d in state %0d writes cursor %0d for region %0d, next free slot %0d",
                                      l, lane_state[l], dut.wb_cursor_value[l], entry, next_slot[entry]));
           end
-          if (lane_state[l] == 5'(S_CURSOR_WRITE)) begin
+          if (formed_in_cursor_write[l]) begin
             returned_cursor = returned_cursor | dut.wb_select[l];
-            if (!lane_held_found[l]) begin
+            if (formed_headless[l]) begin
               headless++;
             end
           end
           if (dut.event_valid[l]) begin
             stalled_cursor++;
           end
+        end
+      end
+      // remember what each write was formed in, for the counts when it is taken
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_forming[l]) begin
+          formed_in_cursor_write[l] = lane_state[l] == 5'(S_CURSOR_WRITE);
+          formed_headless[l] = !lane_held_found[l];
         end
       end
       // L4: fragments that reach a lane after its codeword error

@@ -104,8 +104,21 @@ def three_finish_segment():
     return [("three_finish", dv_encoder.directed_segment(1, 2, blocks))]
 
 
+def pass3_cursor_segment():
+    # Review row L1: macroblock 1's pass 2 ends inside donor block 7, so the bits fetched past
+    # block 6's EOB go back to block 7 and its cursor is written after the return; pass 3 then
+    # hops block 7 for block 0, whose events must land after block 6's in region 7.
+    blocks = [shorts(3)] * dv_tables.SEGMENT_BLOCKS
+    blocks[0] = shorts(62)
+    for b in range(1, 6):
+        blocks[b] = shorts(30 if b < 4 else 20)
+    blocks[6] = shorts(38)
+    blocks[7] = shorts(8)
+    return [("pass3_cursor", dv_encoder.directed_segment(2, 3, blocks))]
+
+
 def directed_segments():
-    return three_finish_segment()
+    return three_finish_segment() + pass3_cursor_segment() + pass3_segment()
 
 
 def main():
