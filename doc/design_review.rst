@@ -171,9 +171,18 @@ run that covers it. Where a cover has not run yet, the README's results table an
      - Grants still in flight when a job ends, and the bits after a codeword error in a donor,
        are not described against the held registers and the returns.
      - Serious
-     - Open. The plan is not yet amended.
-     - Bench run ``errors`` passes bit-exact. A donor-area error during a multi-hop request is
-       not written.
+     - The plan (stage 2) says that after an error in pass 2 or 3 the area holding the failed
+       codeword's last bit is set to 0 spare bits, the bits of later fragments, those of a
+       request still in flight included, go back from the bit after the failed codeword, and
+       returns wait for a request's last fragment after an error and at a job's end alike, so
+       no fragment arrives in the cycle before a cursor write.
+     - Bench run ``errors`` passes bit-exact. Unit case ``donor_error`` in ``make unit``
+       (``stage2_l4_donor_error_hold0/1/3``): block 0's third request hops donors 1, 2 and 3,
+       its 64th coefficient (past 63) lies in donor 2, and 2 fragments reach the lane after
+       the error; bit-exact events, 2 codeword errors, and spare counts and cursors after pass
+       3 equal to the model's. Ran and passed. No run makes the returns wait for a fragment in
+       flight (0 cycles counted): a request has at most two hops once the lane holds bits, and
+       its last fragment arrives before the error or job end reaches the returns.
    * - L5
      - With no region under the head (bits run out at a codeword's end) the cursor write's entry
        is not described.

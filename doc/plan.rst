@@ -174,6 +174,15 @@ end, because pass 2 of a macroblock runs on one lane and pass 3 starts once ever
 ended. A lane asks the allocator for bits only in RUN, so never with a write of its own
 outstanding.
 
+A codeword error in pass 2 or 3 ends the user's block with its error end at the tail's cursor,
+and the area holding the failed codeword's last bit reads no further: the lane has the
+allocator set that area's spare count to 0, gives back the bits of its later fragments from the
+bit after the failed codeword, last fragment first, and goes on to the next user of the same
+job. Fragments of a request still in flight when the error is found arrive as any others do and
+are given back with the rest. The returns, after an error and at a job's end alike, wait until
+the request's last fragment has arrived, so no fragment arrives in the cycle before a cursor
+write and the held region and cursor still equal the search's.
+
 With ``LANES`` = 3, stage 2 takes about 450 cycles for an ordinary segment. A segment whose bits
 are mostly decoded in pass 3 by one lane takes longest. The worst seen in the unit bench is
 1,044 cycles, on a directed segment whose first two macroblocks hold only EOBs. This is an

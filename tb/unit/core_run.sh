@@ -78,6 +78,10 @@ for hold in 0 1 3 8; do
     case_run pass3_cursor "l1_cursor_hold$hold" +wb_hold=$hold +need_cursor_hops=1
     case_run pass3 "l1_pass3_hold$hold" +wb_hold=$hold
 done
+directed donor_error
+for hold in 0 1 3; do
+    case_run donor_error "l4_donor_error_hold$hold" +wb_hold=$hold +need_error_grants=1
+done
 
 # Run stage 3 on the model's event store images, with and without tile stalls
 echo "core_run: stage 3"

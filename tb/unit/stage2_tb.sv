@@ -109,7 +109,7 @@ module stage2_tb;
   //                  write-back offered), and the segment is then decoded again from the start
   //   +trace=1       prints every write-back as the port takes it
   //   +need_writers=N, +need_cursor_hops=1, +need_stalled_cursor=1, +need_error_grants=1,
-  //   +need_headless=1, +need_reset=1
+  //   +need_headless=1, +need_reset=1, +need_error_returns=1
   //                  fail unless the run reached the named case at least once (see the counts)
   localparam int S_RUN = 1;
   localparam int S_AREA_EOB = 2;
@@ -133,6 +133,7 @@ module stage2_tb;
   int need_error_grants;
   int need_headless;
   int need_reset;
+  int need_error_returns;
 
   logic [LANES-1:0]        lane_loaded;
   logic [LANES-1:0]        lane_forming;
@@ -143,6 +144,8 @@ module stage2_tb;
   logic [LANES-1:0]        lane_held_found;
   logic [LANES-1:0][29:0]  lane_entry;
   logic [LANES-1:0][2:0]   lane_fields;
+  logic [LANES-1:0]        lane_busy;
+  logic [LANES-1:0]        lane_error_return;
   logic [29:0]             pending_entries;
 
   for (genvar l = 0; l < LANES; l++) begin : g_watch
@@ -153,6 +156,8 @@ module stage2_tb;
     assign lane_form_word[l] = dut.g_lane[l].lane.form_word;
     assign lane_form_slot[l] = dut.g_lane[l].lane.form_slot;
     assign lane_held_found[l] = dut.g_lane[l].lane.held_found;
+    assign lane_busy[l] = dut.g_lane[l].lane.request_busy;
+    assign lane_error_return[l] = dut.g_lane[l].lane.continue_after_flush;
     assign lane_fields[l] = lane_loaded[l] ? {dut.wb_user[l], dut.wb_cursor[l], dut.wb_donor[l]} :
                             {dut.g_lane[l].lane.store_user, dut.g_lane[l].lane.store_cursor,
                              dut.g_lane[l].lane.store_donor};
@@ -241,6 +246,8 @@ module stage2_tb;
   int resets_done;
   int cursor_writes;
   int shared_entry;
+  int error_returns_waiting;
+  int end_returns_waiting;
 
   task automatic protocol_error(input string text);
     if (protocol_errors < 8) begin
@@ -319,6 +326,16 @@ module stage2_tb;
           end
           if (dut.event_valid[l]) begin
             stalled_cursor++;
+          end
+        end
+      end
+      // L4: returns that wait for fragments still in flight, after an error or at a job's end
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_state[l] == 5'(S_RETURN_BITS) && lane_busy[l]) begin
+          if (lane_error_return[l]) begin
+            error_returns_waiting++;
+          end else begin
+            end_returns_waiting++;
           end
         end
       end
@@ -473,6 +490,7 @@ module stage2_tb;
     if (!$value$plusargs("need_error_grants=%d", need_error_grants)) need_error_grants = 0;
     if (!$value$plusargs("need_headless=%d", need_headless)) need_headless = 0;
     if (!$value$plusargs("need_reset=%d", need_reset)) need_reset = 0;
+    if (!$value$plusargs("need_error_returns=%d", need_error_returns)) need_error_returns = 0;
     for (int l = 0; l < LANES; l++) begin
       hold_age[l] = 0;
       stall_left[l] = 0;
@@ -488,6 +506,8 @@ module stage2_tb;
     resets_done = 0;
     cursor_writes = 0;
     shared_entry = 0;
+    error_returns_waiting = 0;
+    end_returns_waiting = 0;
     seg_valid = 1'b0;
     overlaps = 0;
     hops = 0;
@@ -599,6 +619,8 @@ module stage2_tb;
     $display("stage2_tb: %0d hops on an entry whose cursor was written after a return, %0d fragments after a codeword error",
              cursor_hops, error_grants);
     $display("stage2_tb: %0d allocator writes beside a cursor write of the same entry not yet taken", shared_entry);
+    $display("stage2_tb: returns waiting for fragments in flight: %0d cycles after a codeword error, %0d at a job's end",
+             error_returns_waiting, end_returns_waiting);
     $display("stage2_tb: %0d resets inside a lane state, %0d rule violations", resets_done, protocol_errors);
     if (protocol_errors != 0) begin
       failed++;
@@ -609,6 +631,7 @@ module stage2_tb;
     need("fragments after a codeword error", error_grants, need_error_grants);
     need("cursor writes with no region under the head", headless, need_headless);
     need("resets inside a lane state", resets_done, need_reset);
+    need("cycles of returns after an error waiting for fragments", error_returns_waiting, need_error_returns);
     if (failed == 0 && passed == segments) begin
       $display("PASS stage2_tb: %0d segments", passed);
     end else begin

@@ -117,8 +117,23 @@ def pass3_cursor_segment():
     return [("pass3_cursor", dv_encoder.directed_segment(2, 3, blocks))]
 
 
+def donor_error_segment():
+    # Review row L4: block 0 overflows by 92 bits into donor 1 (81 spare bits), donor 2 and
+    # donor 3 (12 each), so its third request hops all three donors; its 64th coefficient, past
+    # position 63, lies in donor 2, which then gives no more bits. Blocks 4 and 6 overflow too,
+    # so pass 2 goes on after the error and pass 3 runs.
+    blocks = [shorts(3)] * dv_tables.SEGMENT_BLOCKS
+    blocks[0] = SHORT * 64
+    blocks[1] = shorts(5)
+    blocks[2] = shorts(28)
+    blocks[3] = shorts(28)
+    blocks[4] = shorts(30)
+    blocks[6] = shorts(45)
+    return [("donor_error", dv_encoder.directed_segment(3, 4, blocks))]
+
+
 def directed_segments():
-    return three_finish_segment() + pass3_cursor_segment() + pass3_segment()
+    return three_finish_segment() + pass3_cursor_segment() + pass3_segment() + donor_error_segment()
 
 
 def main():
