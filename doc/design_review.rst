@@ -192,9 +192,16 @@ run that covers it. Where a cover has not run yet, the README's results table an
    * - L6
      - Reset in mid-segment and inside a write state is not described for stage 2.
      - Moderate
-     - Open. The plan is not yet amended.
-     - Bench run ``reset`` (reset at word 50) and ``make reset-check``. Reset inside a write
-       state is not covered.
+     - The plan (stage 2) says that ``rst_n`` in any cycle returns every lane to IDLE and the
+       table to pending entries with no spare bits and cursor 0, drops a write-back held at the
+       port, a held return and events not yet stored, and that stage 2 then decodes the next
+       segment offered from its start.
+     - Bench run ``reset`` (reset at word 50) and ``make reset-check``. Unit case
+       ``keep_split`` in ``make unit`` (``stage2_l6_reset_*``): reset in RUN at cycles 150 and
+       260, and inside KEEP_SPLIT and CURSOR_WRITE both in their first cycle and with the
+       write offered and held 3 cycles; in each, stage 2 idle, nothing written and the table
+       cleared through the reset and 8 cycles after, then the cut segment and the next one
+       decoded bit-exact. Ran and passed.
    * - L7
      - A pop of a used tag in the cycle before the write.
      - None found

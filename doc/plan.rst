@@ -183,6 +183,14 @@ are given back with the rest. The returns, after an error and at a job's end ali
 the request's last fragment has arrived, so no fragment arrives in the cycle before a cursor
 write and the held region and cursor still equal the search's.
 
+``rst_n`` clears stage 2 at once in any cycle, in mid-segment and inside a write state alike.
+Every lane goes back to IDLE with no write-back formed or offered, the event registers and the
+writer's staging words are emptied, the allocator drops its request and any return it holds,
+and every table entry is pending with no spare bits and its cursor at 0. A write-back held at
+the port, a return not yet written and events not yet in the store are dropped, never finished
+after the reset. Stage 2 keeps nothing of the cut segment: it waits for ``seg_valid`` and
+decodes the segment then offered from its start.
+
 With ``LANES`` = 3, stage 2 takes about 450 cycles for an ordinary segment. A segment whose bits
 are mostly decoded in pass 3 by one lane takes longest. The worst seen in the unit bench is
 1,044 cycles, on a directed segment whose first two macroblocks hold only EOBs. This is an

@@ -60,13 +60,13 @@ run stage2 "$out/stage2/stage2" +vectors="$out/stage2.hex" +segments="$segments"
 # stalled or a reset inside a lane state; each run needs the case it names reached
 echo "core_run: stage 2 review cases"
 directed() {
-    python3 tb/unit/stage2_vectors.py --directed --only "$1" --out "$out/stage2_$1.hex" > /dev/null
+    python3 tb/unit/stage2_vectors.py --directed --only "${2:-$1}" --out "$out/stage2_$1.hex" > /dev/null
 }
 case_run() {
-    segment=$1
+    vectors=$out/stage2_$1.hex
     name=$2
     shift 2
-    run "stage2_$name" "$out/stage2/stage2" +vectors="$out/stage2_$segment.hex" +segments=1 "$@"
+    run "stage2_$name" "$out/stage2/stage2" +vectors="$vectors" +segments="$(wc -l < "$vectors.names")" "$@"
 }
 directed three_finish
 for hold in 1 2 3 4 5; do
@@ -82,6 +82,15 @@ directed donor_error
 for hold in 0 1 3; do
     case_run donor_error "l4_donor_error_hold$hold" +wb_hold=$hold +need_error_grants=1
 done
+# reset in mid-segment (RUN from cycle 150 and 260) and inside KEEP_SPLIT and CURSOR_WRITE, in
+# their first cycle and with the write offered and held; then the next segment
+directed keep_split keep_split,three_finish
+case_run keep_split l6_reset_run150 +reset_state=1 +reset_after=150 +need_reset=1
+case_run keep_split l6_reset_run260 +reset_state=1 +reset_after=260 +need_reset=1
+case_run keep_split l6_reset_keep_split +reset_state=14 +need_reset=1
+case_run keep_split l6_reset_keep_split_held +reset_state=14 +reset_loaded=1 +wb_hold=3 +need_reset=1
+case_run keep_split l6_reset_cursor_write +reset_state=18 +need_reset=1
+case_run keep_split l6_reset_cursor_write_held +reset_state=18 +reset_loaded=1 +wb_hold=3 +need_reset=1
 
 # Run stage 3 on the model's event store images, with and without tile stalls
 echo "core_run: stage 3"

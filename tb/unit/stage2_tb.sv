@@ -104,9 +104,10 @@ module stage2_tb;
   // event writer and reset, with checks of the plan's stage-2 rules in every run
   //   +wb_hold=N     keeps each lane write-back off the table port for its first N offered cycles
   //   +ev_stall=N    the event writer refuses a lane's events for N cycles after it leaves RUN
-  //   +reset_state=S +reset_segment=G [+reset_loaded=1]
+  //   +reset_state=S +reset_segment=G [+reset_loaded=1] [+reset_after=C]
   //                  rst_n falls in segment G when a lane is in lane state number S (with its
-  //                  write-back offered), and the segment is then decoded again from the start
+  //                  write-back offered, from cycle C on), and the segment is then decoded
+  //                  again from the start
   //   +trace=1       prints every write-back as the port takes it
   //   +need_writers=N, +need_cursor_hops=1, +need_stalled_cursor=1, +need_error_grants=1,
   //   +need_headless=1, +need_reset=1, +need_error_returns=1
@@ -127,6 +128,7 @@ module stage2_tb;
   int reset_state;
   int reset_segment;
   int reset_loaded;
+  int reset_after;
   int need_writers;
   int need_cursor_hops;
   int need_stalled_cursor;
@@ -484,6 +486,7 @@ module stage2_tb;
     if (!$value$plusargs("reset_state=%d", reset_state)) reset_state = -1;
     if (!$value$plusargs("reset_segment=%d", reset_segment)) reset_segment = 0;
     if (!$value$plusargs("reset_loaded=%d", reset_loaded)) reset_loaded = 0;
+    if (!$value$plusargs("reset_after=%d", reset_after)) reset_after = 0;
     if (!$value$plusargs("need_writers=%d", need_writers)) need_writers = 0;
     if (!$value$plusargs("need_cursor_hops=%d", need_cursor_hops)) need_cursor_hops = 0;
     if (!$value$plusargs("need_stalled_cursor=%d", need_stalled_cursor)) need_stalled_cursor = 0;
@@ -551,7 +554,7 @@ module stage2_tb;
         while (!seg_done && cycles < TIMEOUT) begin
           sample_error_count();
           cycles++;
-          if (reset_pending && reset_lane_found()) begin
+          if (reset_pending && cycles >= reset_after && reset_lane_found()) begin
             reset_inside(s);
             reset_pending = 1'b0;
             reset_taken = 1'b1;

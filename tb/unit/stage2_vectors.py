@@ -132,8 +132,28 @@ def donor_error_segment():
     return [("donor_error", dv_encoder.directed_segment(3, 4, blocks))]
 
 
+def keep_split_segment():
+    # Review row L6: macroblock 0 has 30 spare bits in block 1 and 12 in block 2 and none
+    # elsewhere; block 0's codes fill its area and block 1's spare bits exactly, and its next
+    # codeword, an amplitude escape of 16 bits, starts on block 2's first spare bit, so pass 2
+    # runs out in KEEP_SPLIT with the split region (2) apart from the tail region (1). Pass 3
+    # finishes block 0 from macroblock 1 and ends in CURSOR_WRITE.
+    code4 = dv_encoder.ENCODE[(0, 2)] + "0"
+    escape = dv_tables.AMPLITUDE_ESCAPE_PREFIX + format(100, "08b") + "0"
+    chroma_full = SHORT * 20 + code4 + dv_tables.EOB_CODE
+    blocks = [shorts(3)] * dv_tables.SEGMENT_BLOCKS
+    blocks[0] = SHORT * 42 + code4 + escape + shorts(10)
+    blocks[1] = shorts(22)
+    blocks[2] = shorts(28)
+    blocks[3] = shorts(32)
+    blocks[4] = chroma_full
+    blocks[5] = chroma_full
+    return [("keep_split", dv_encoder.directed_segment(0, 6, blocks))]
+
+
 def directed_segments():
-    return three_finish_segment() + pass3_cursor_segment() + pass3_segment() + donor_error_segment()
+    return (three_finish_segment() + pass3_cursor_segment() + pass3_segment() + donor_error_segment() +
+            keep_split_segment())
 
 
 def main():
@@ -146,15 +166,19 @@ def main():
     parser.add_argument("--limit", type=int, default=0, help="keep at most this many case segments")
     parser.add_argument("--directed", action="store_true",
                         help="write only the directed segments of the review rows")
-    parser.add_argument("--only", default="", help="with --directed, write only the segment of this name")
+    parser.add_argument("--only", default="",
+                        help="with --directed, write only the segments of these names, comma-separated, in order")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     if arguments.directed:
-        segments = [segment for segment in directed_segments()
-                    if arguments.only in ("", segment[0])]
-        if not segments:
-            parser.error("no directed segment named %s" % arguments.only)
+        segments = directed_segments()
+        if arguments.only:
+            named = dict(segments)
+            try:
+                segments = [(name, named[name]) for name in arguments.only.split(",")]
+            except KeyError as missing:
+                parser.error("no directed segment named %s" % missing)
         write(segments, arguments.out)
         return
 
