@@ -164,9 +164,16 @@ run that covers it. Where a cover has not run yet, the README's results table an
      - The plan does not say when an event's slot is counted, so a held cursor could be one slot
        short under an event writer stall.
      - Moderate
-     - Open. The plan is not yet amended.
+     - The plan (stage 2) says that a slot is counted when the lane forms the event into its
+       event register, so a cursor written back counts the events the writer has not yet
+       taken, and a writer stall holds the head but never makes a count short.
      - ``held_write`` compares the held cursor with the live one in every cursor write of the
-       bench runs. A directed stall of the event writer is not written.
+       bench runs. Unit cases ``keep_split`` and ``pass3_cursor`` in ``make unit``
+       (``stage2_l3_stall_*``), with the event writer's ready forced low by the bench for 12
+       cycles after a lane leaves RUN, then after every event, then with the write port held
+       3 cycles as well: KEEP_TAIL, KEEP_SPLIT and CURSOR_WRITE writes taken with the lane's
+       last event not yet in the writer (3, 6 and 2 of them), every cursor written equal to
+       the next free slot counted from the events formed, bit-exact events. Ran and passed.
    * - L4
      - Grants still in flight when a job ends, and the bits after a codeword error in a donor,
        are not described against the held registers and the returns.

@@ -183,6 +183,13 @@ are given back with the rest. The returns, after an error and at a job's end ali
 the request's last fragment has arrived, so no fragment arrives in the cycle before a cursor
 write and the held region and cursor still equal the search's.
 
+A lane counts an event's slot when it forms the event into its event register, which it does
+only when that register is free; the tail and head cursors step in that cycle. A cursor written
+back therefore counts every event the lane has formed, those the event writer has not yet
+taken included. A stall of the event writer holds the lane's next event, and with it the head,
+but never makes a count short. A lane ends a job only once its event register is empty, and
+stage 2 ends a segment only once the writer has drained.
+
 ``rst_n`` clears stage 2 at once in any cycle, in mid-segment and inside a write state alike.
 Every lane goes back to IDLE with no write-back formed or offered, the event registers and the
 writer's staging words are emptied, the allocator drops its request and any return it holds,

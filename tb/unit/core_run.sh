@@ -91,6 +91,12 @@ case_run keep_split l6_reset_keep_split +reset_state=14 +need_reset=1
 case_run keep_split l6_reset_keep_split_held +reset_state=14 +reset_loaded=1 +wb_hold=3 +need_reset=1
 case_run keep_split l6_reset_cursor_write +reset_state=18 +need_reset=1
 case_run keep_split l6_reset_cursor_write_held +reset_state=18 +reset_loaded=1 +wb_hold=3 +need_reset=1
+# the event writer refusing a lane's events for 12 cycles after it leaves RUN, then after every
+# event too, then with the write-back port held as well
+directed cursor_stall keep_split,pass3_cursor
+case_run cursor_stall l3_stall_after_run +ev_stall=12 +need_stalled_cursor=3
+case_run cursor_stall l3_stall_every_event +ev_stall=12 +ev_every=1 +need_stalled_cursor=6
+case_run cursor_stall l3_stall_every_event_hold3 +ev_stall=12 +ev_every=1 +wb_hold=3 +need_stalled_cursor=2
 
 # Run stage 3 on the model's event store images, with and without tile stalls
 echo "core_run: stage 3"

@@ -103,7 +103,8 @@ module stage2_tb;
   // Review rows L1 to L6 (doc/design_review.rst): stimulus on the lanes' write-back port, the
   // event writer and reset, with checks of the plan's stage-2 rules in every run
   //   +wb_hold=N     keeps each lane write-back off the table port for its first N offered cycles
-  //   +ev_stall=N    the event writer refuses a lane's events for N cycles after it leaves RUN
+  //   +ev_stall=N    the event writer refuses a lane's events for N cycles after it leaves RUN,
+  //   [+ev_every=1]  and after each event it forms
   //   +reset_state=S +reset_segment=G [+reset_loaded=1] [+reset_after=C]
   //                  rst_n falls in segment G when a lane is in lane state number S (with its
   //                  write-back offered, from cycle C on), and the segment is then decoded
@@ -125,6 +126,7 @@ module stage2_tb;
   int wb_hold;
   int trace;
   int ev_stall;
+  int ev_every;
   int reset_state;
   int reset_segment;
   int reset_loaded;
@@ -184,12 +186,18 @@ module stage2_tb;
   logic [LANES-1:0] stall_mask;
   logic [LANES-1:0] natural_ready;
 
+  // an event formed at this edge, for the stalls that follow each event
+  logic [LANES-1:0] formed_last;
+  always @(posedge clk) begin
+    formed_last <= lane_formed;
+  end
+
   always @(posedge clk) begin
     #1;
     for (int l = 0; l < LANES; l++) begin
       hold_age[l] = lane_loaded[l] ? hold_age[l] + 1 : 0;
       hold_mask[l] = lane_loaded[l] && hold_age[l] <= wb_hold;
-      if (last_state[l] == 5'(S_RUN) && lane_state[l] != 5'(S_RUN)) begin
+      if ((last_state[l] == 5'(S_RUN) && lane_state[l] != 5'(S_RUN)) || (ev_every != 0 && formed_last[l])) begin
         stall_left[l] = ev_stall;
       end
       stall_mask[l] = stall_left[l] > 0;
@@ -237,6 +245,7 @@ module stage2_tb;
   int next_slot [30];
   logic [LANES-1:0] formed_in_cursor_write;
   logic [LANES-1:0] formed_headless;
+  logic [LANES-1:0] formed_spill_cursor;
   logic [29:0] returned_cursor;
   int protocol_errors;
   int most_writers;
@@ -304,9 +313,9 @@ module stage2_tb;
       end
       for (int l = 0; l < LANES; l++) begin
         if (trace != 0 && dut.wb_ready[l]) begin
-          $display("stage2_tb: cycle %0d lane %0d state %0d writes entry %0d (user %0d cursor %0d donor %0d), offered for %0d cycles",
+          $display("stage2_tb: cycle %0d lane %0d state %0d writes entry %0d (user %0d cursor %0d donor %0d), offered for %0d cycles, event pending %0d",
                    cycles, l, lane_state[l], entry_of(dut.wb_select[l]), dut.wb_user[l], dut.wb_cursor[l],
-                   dut.wb_donor[l], hold_age[l]);
+                   dut.wb_donor[l], hold_age[l], dut.event_valid[l]);
         end
       end
       // L3, L5: a cursor written back is the next free slot of its region, counting every event
@@ -326,7 +335,7 @@ module stage2_tb;
               headless++;
             end
           end
-          if (dut.event_valid[l]) begin
+          if (formed_spill_cursor[l] && dut.event_valid[l]) begin
             stalled_cursor++;
           end
         end
@@ -345,6 +354,8 @@ module stage2_tb;
       for (int l = 0; l < LANES; l++) begin
         if (lane_forming[l]) begin
           formed_in_cursor_write[l] = lane_state[l] == 5'(S_CURSOR_WRITE);
+          formed_spill_cursor[l] = lane_state[l] == 5'(S_CURSOR_WRITE) || lane_state[l] == 5'(S_KEEP_TAIL) ||
+                                   lane_state[l] == 5'(S_KEEP_SPLIT);
           formed_headless[l] = !lane_held_found[l];
         end
       end
@@ -482,6 +493,7 @@ module stage2_tb;
     $readmemh(vectors_file, vectors);
     if (!$value$plusargs("wb_hold=%d", wb_hold)) wb_hold = 0;
     if (!$value$plusargs("ev_stall=%d", ev_stall)) ev_stall = 0;
+    if (!$value$plusargs("ev_every=%d", ev_every)) ev_every = 0;
     if (!$value$plusargs("trace=%d", trace)) trace = 0;
     if (!$value$plusargs("reset_state=%d", reset_state)) reset_state = -1;
     if (!$value$plusargs("reset_segment=%d", reset_segment)) reset_segment = 0;
@@ -617,7 +629,7 @@ module stage2_tb;
     $display("stage2_tb: write-back held %0d cycles, event writer stalled %0d cycles after RUN", wb_hold, ev_stall);
     $display("stage2_tb: most write-backs offered at once %0d, cycles with all %0d lanes offering %0d",
              most_writers, LANES, all_writer_cycles);
-    $display("stage2_tb: %0d cursor writes, %0d with the lane's last event not yet taken, %0d with no region under the head",
+    $display("stage2_tb: %0d cursor writes, %0d of a spill job's with the lane's last event not yet taken, %0d with no region under the head",
              cursor_writes, stalled_cursor, headless);
     $display("stage2_tb: %0d hops on an entry whose cursor was written after a return, %0d fragments after a codeword error",
              cursor_hops, error_grants);
@@ -630,7 +642,7 @@ module stage2_tb;
     end
     need("most write-backs offered at once", most_writers, need_writers);
     need("hops on an entry whose cursor was written after a return", cursor_hops, need_cursor_hops);
-    need("cursor writes with the last event not yet taken", stalled_cursor, need_stalled_cursor);
+    need("spill jobs' cursor writes with the last event not yet taken", stalled_cursor, need_stalled_cursor);
     need("fragments after a codeword error", error_grants, need_error_grants);
     need("cursor writes with no region under the head", headless, need_headless);
     need("resets inside a lane state", resets_done, need_reset);
