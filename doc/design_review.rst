@@ -194,8 +194,15 @@ run that covers it. Where a cover has not run yet, the README's results table an
      - With no region under the head (bits run out at a codeword's end) the cursor write's entry
        is not described.
      - Moderate
-     - Open. The RTL writes the last region written then, which the plan does not yet say.
-     - Not covered by a directed case.
+     - The plan (stage 2) says that with no region under the head the cursor write takes the
+       last region written, the tail, with its next free slot, and that a pass-2 job running
+       out with no split codeword writes only the user's entry and the tail's cursor.
+     - Unit cases ``exact_end`` (EOB on the macroblock's last spare bit) and ``exact_keep``
+       (a coefficient there, EOB in pass 3) in ``make unit`` (``stage2_l5_exact_end``,
+       ``_hold3``, ``_stall``): the cursor write with no region under the head takes region 2
+       with its next free slot (a rule check), pass 2 of ``exact_keep`` ends in KEEP_TAIL
+       without KEEP_SPLIT (seen in the trace), events bit-exact, with the write port held 3 cycles and with the event
+       writer stalled. Ran and passed.
    * - L6
      - Reset in mid-segment and inside a write state is not described for stage 2.
      - Moderate

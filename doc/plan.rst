@@ -190,6 +190,12 @@ taken included. A stall of the event writer holds the lane's next event, and wit
 but never makes a count short. A lane ends a job only once its event register is empty, and
 stage 2 ends a segment only once the writer has drained.
 
+When a job's bits run out exactly at a codeword's end, no region is under the head. The cursor
+write after the returns then takes the last region written, the tail, with its next free slot,
+and no other entry's cursor changes. A pass-2 job that runs out so, with no split codeword
+left, writes only its user's entry and the tail's cursor, and pass 3 continues the block from
+the tail.
+
 ``rst_n`` clears stage 2 at once in any cycle, in mid-segment and inside a write state alike.
 Every lane goes back to IDLE with no write-back formed or offered, the event registers and the
 writer's staging words are emptied, the allocator drops its request and any return it holds,

@@ -97,6 +97,11 @@ directed cursor_stall keep_split,pass3_cursor
 case_run cursor_stall l3_stall_after_run +ev_stall=12 +need_stalled_cursor=3
 case_run cursor_stall l3_stall_every_event +ev_stall=12 +ev_every=1 +need_stalled_cursor=6
 case_run cursor_stall l3_stall_every_event_hold3 +ev_stall=12 +ev_every=1 +wb_hold=3 +need_stalled_cursor=2
+# bits running out exactly at a codeword's end in pass 2, at an EOB and at a coefficient
+directed exact_end exact_end,exact_keep
+case_run exact_end l5_exact_end +need_headless=1
+case_run exact_end l5_exact_end_hold3 +wb_hold=3 +need_headless=1
+case_run exact_end l5_exact_end_stall +ev_stall=12 +ev_every=1 +need_headless=1 +need_stalled_cursor=3
 
 # Run stage 3 on the model's event store images, with and without tile stalls
 echo "core_run: stage 3"

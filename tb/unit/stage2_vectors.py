@@ -151,9 +151,32 @@ def keep_split_segment():
     return [("keep_split", dv_encoder.directed_segment(0, 6, blocks))]
 
 
+def exact_end_segments():
+    # Review row L5: macroblock 0 has 36 spare bits in each of blocks 1 and 2 and none elsewhere,
+    # and block 0's codes fill its area and those 72 bits exactly. In exact_end its EOB ends on
+    # the last spare bit, so pass 2 ends with no region under the head and its cursor write
+    # takes the last region written; in exact_keep a coefficient ends there instead, so pass 2
+    # runs out with nothing split and pass 3 adds the EOB from macroblock 1.
+    code4 = dv_encoder.ENCODE[(0, 2)] + "0"
+    escape = dv_tables.AMPLITUDE_ESCAPE_PREFIX + format(100, "08b") + "0"
+    chroma_full = SHORT * 20 + code4 + dv_tables.EOB_CODE
+    blocks = [shorts(3)] * dv_tables.SEGMENT_BLOCKS
+    blocks[1] = shorts(20)
+    blocks[2] = shorts(20)
+    blocks[3] = shorts(32)
+    blocks[4] = chroma_full
+    blocks[5] = chroma_full
+    segments = []
+    for name, first in (("exact_end", escape * 3 + shorts(40)),
+                        ("exact_keep", escape * 3 + code4 + SHORT * 40 + shorts(2))):
+        blocks[0] = first
+        segments.append((name, dv_encoder.directed_segment(0, 7, blocks)))
+    return segments
+
+
 def directed_segments():
     return (three_finish_segment() + pass3_cursor_segment() + pass3_segment() + donor_error_segment() +
-            keep_split_segment())
+            keep_split_segment() + exact_end_segments())
 
 
 def main():
