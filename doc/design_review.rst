@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it and who were given
-only the requirements and the plan. A second reading of the plan added four cases (S1 to S4). A reading of the lane section after the held write-back change of 1f690cc, given only the requirements and the plan, added L1 to L8, which are still open.
+only the requirements and the plan. A second reading of the plan added four cases (S1 to S4). A reading of the lane section after the held write-back change of 1f690cc, given only the requirements and the plan, added L1 to L8; L1 to L6 are now answered in the plan and covered by directed unit cases, and L7 and L8 needed no change.
 Each row gives the failing case, its severity, the fix now in the specification and the test or
 run that covers it. Where a cover has not run yet, the README's results table and
 ``signoff/pending`` say so.

@@ -136,9 +136,10 @@ The block-state table holds, for each of the 30 blocks, the spare-bit count, the
 index, the split codeword with its length, the event cursor and the pass state, 52 bits in
 all. The bit pointer is not stored, because it equals the area's end less the spare-bit count.
 The lanes share one read port, which they use when a block starts, and the allocator has its
-own. The lanes' write-back owns the entry only at the end of pass 1 and the allocator after
-that, so they never write the same field in one cycle. If they did, the allocator's write
-would win, and an assertion checks that it never happens.
+own. The lanes' write-back owns the spare count only at the end of pass 1 and the allocator
+after that (the other fields are set out below), so they never write the same field in one
+cycle. If they did, the allocator's write would win, and an assertion checks that it never
+happens.
 
 A lane's write-back leaves from registers. The write is formed in the first cycle of a write
 state, goes out in the next with the entry one-hot, so that the table's write enables start at
@@ -155,12 +156,13 @@ the same way. Neither change moves a write or a read by a cycle, so the cycle co
 unchanged.
 
 A write-back is written back in the cycle the port takes it, not when it is formed or offered.
-The port takes one lane a cycle, round robin, and may leave a lane's write waiting any number of
-cycles. The lane leaves the write state only in the cycle its write is taken, and every read port
-sees the entry from the next cycle. The scheduler's test that a macroblock's six blocks have
-written back, and a lane's search for its next user, both read the status in the table, so
-neither acts on a write that the port still holds; the search also looks only at blocks after
-the current user. A wait at the port delays the decode but never changes what is decoded.
+The port takes one lane a cycle, round robin, so a lane's write may wait there; the unit bench
+also holds it up to 8 cycles. The lane leaves the write state only in the cycle its write is
+taken, and every read port sees the entry from the next cycle. The scheduler's test that a
+macroblock's six blocks have written back, and a lane's search for its next user, both read the
+status in the table, so neither acts on a write that the port still holds; the search also looks
+only at blocks after the current user. A wait at the port delays the decode but never changes
+what is decoded.
 
 After pass 1 the allocator's port owns each entry's spare count, through its hops and returns,
 and the lanes' write-back owns the status, coefficient index, split codeword, tail region and
@@ -184,11 +186,12 @@ the request's last fragment has arrived, so no fragment arrives in the cycle bef
 write and the held region and cursor still equal the search's.
 
 A lane counts an event's slot when it forms the event into its event register, which it does
-only when that register is free; the tail and head cursors step in that cycle. A cursor written
-back therefore counts every event the lane has formed, those the event writer has not yet
-taken included. A stall of the event writer holds the lane's next event, and with it the head,
-but never makes a count short. A lane ends a job only once its event register is empty, and
-stage 2 ends a segment only once the writer has drained.
+only when that register is free; the tail and head cursors step in that cycle. Only a pass-3
+run-out error end is not counted, since it is the last event its region takes. A cursor written
+back therefore counts every event the lane has formed, those the event writer has not yet taken
+included. A stall of the event writer holds the lane's next event, and with it the head, but
+never makes a count short. A lane ends a job only once its event register is empty, and stage 2
+ends a segment only once the writer has drained.
 
 When a job's bits run out exactly at a codeword's end, no region is under the head. The cursor
 write after the returns then takes the last region written, the tail, with its next free slot,
