@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it and who were given
-only the requirements and the plan. A second reading of the plan added four cases (S1 to S4). A reading of the lane section after the held write-back change of 1f690cc, given only the requirements and the plan, added L1 to L8, which are still open.
+only the requirements and the plan. A second reading of the plan added four cases (S1 to S4). A reading of the lane section after the held write-back change of 1f690cc, given only the requirements and the plan, added L1 to L8; L1 to L6 are now answered in the plan and covered by directed unit cases, and L7 and L8 needed no change.
 Each row gives the failing case, its severity, the fix now in the specification and the test or
 run that covers it. Where a cover has not run yet, the README's results table and
 ``signoff/pending`` say so.
@@ -136,42 +136,86 @@ run that covers it. Where a cover has not run yet, the README's results table an
        plan does not say which fields each writer owns after pass 1 or that the lane makes no
        request until its write is seen.
      - Serious
-     - Open. The plan's lane section is not yet amended.
-     - Locked bench runs ``spill`` and ``stalls`` pass with ``held_write``. The directed pass-3
-       case with the write port held 0, 1 and 3 cycles is not written.
+     - The plan (stage 2) gives the allocator the spare count after pass 1 and the lanes the
+       other fields, lets a return's write meet a lane's cursor write on one entry since they
+       write different fields, has a lane's cursor writes taken before its job ends and so
+       before any other lane is handed bits from that donor, and has a lane ask for bits only
+       in RUN, never with a write outstanding.
+     - Locked bench runs ``spill`` and ``stalls`` pass with ``held_write``. Unit cases
+       ``pass3_cursor`` and ``pass3`` in ``make unit`` (``stage2_l1_cursor_hold0/1/3/8``,
+       ``stage2_l1_pass3_hold0/1/3/8``): the write port held 0, 1, 3 and 8 cycles; in
+       ``pass3_cursor`` block 7's cursor is written after a return (beside the return's own
+       write twice) and pass 3 then hops block 7 four times; bit-exact events, table after
+       pass 3, and no hop or request meeting a lane write not taken. Ran and passed.
    * - L2
      - The next user's read select could pick the current block again while its write-back is
        held by the port, and "written back" is not defined as formed or taken.
      - Serious
-     - Open. The plan is not yet amended.
-     - Bench runs ``stalls`` (seeds 1 and 2) pass. A unit bench holding the write port 1 to 5
-       cycles with three lanes finishing together is not written.
+     - The plan (stage 2, lane write-back) defines written back as taken by the port: the lane
+       leaves a write state only in that cycle, every read port sees the entry from the next,
+       and the scheduler's pass-2 start and the next-user search read the status from the
+       table, so neither acts on a write the port still holds.
+     - Bench runs ``stalls`` (seeds 1 and 2) pass. Unit case ``three_finish`` in ``make unit``
+       (``stage2_l2_hold1`` to ``stage2_l2_hold5``): the write port held 1 to 5 cycles, all
+       three lanes offering their write-backs at once (4 to 32 cycles), bit-exact events,
+       error count and table after pass 3, and no table read or spill job start meeting a
+       write not yet taken. Ran and passed.
    * - L3
      - The plan does not say when an event's slot is counted, so a held cursor could be one slot
        short under an event writer stall.
      - Moderate
-     - Open. The plan is not yet amended.
+     - The plan (stage 2) says that a slot is counted when the lane forms the event into its
+       event register, so a cursor written back counts the events the writer has not yet
+       taken, and a writer stall holds the head but never makes a count short.
      - ``held_write`` compares the held cursor with the live one in every cursor write of the
-       bench runs. A directed stall of the event writer is not written.
+       bench runs. Unit cases ``keep_split`` and ``pass3_cursor`` in ``make unit``
+       (``stage2_l3_stall_*``), with the event writer's ready forced low by the bench for 12
+       cycles after a lane leaves RUN, then after every event, then with the write port held
+       3 cycles as well: KEEP_TAIL, KEEP_SPLIT and CURSOR_WRITE writes taken with the lane's
+       last event not yet in the writer (3, 6 and 2 of them), every cursor written equal to
+       the next free slot counted from the events formed, bit-exact events. Ran and passed.
    * - L4
      - Grants still in flight when a job ends, and the bits after a codeword error in a donor,
        are not described against the held registers and the returns.
      - Serious
-     - Open. The plan is not yet amended.
-     - Bench run ``errors`` passes bit-exact. A donor-area error during a multi-hop request is
-       not written.
+     - The plan (stage 2) says that after an error in pass 2 or 3 the area holding the failed
+       codeword's last bit is set to 0 spare bits, the bits of later fragments, those of a
+       request still in flight included, go back from the bit after the failed codeword, and
+       returns wait for a request's last fragment after an error and at a job's end alike, so
+       no fragment arrives in the cycle before a cursor write.
+     - Bench run ``errors`` passes bit-exact. Unit case ``donor_error`` in ``make unit``
+       (``stage2_l4_donor_error_hold0/1/3``): block 0's third request hops donors 1, 2 and 3,
+       its 64th coefficient (past 63) lies in donor 2, and 2 fragments reach the lane after
+       the error; bit-exact events, 2 codeword errors, and spare counts and cursors after pass
+       3 equal to the model's. Ran and passed. No run makes the returns wait for a fragment in
+       flight (0 cycles counted): a request has at most two hops once the lane holds bits, and
+       its last fragment arrives before the error or job end reaches the returns.
    * - L5
      - With no region under the head (bits run out at a codeword's end) the cursor write's entry
        is not described.
      - Moderate
-     - Open. The RTL writes the last region written then, which the plan does not yet say.
-     - Not covered by a directed case.
+     - The plan (stage 2) says that with no region under the head the cursor write takes the
+       last region written, the tail, with its next free slot, and that a pass-2 job running
+       out with no split codeword writes only the user's entry and the tail's cursor.
+     - Unit cases ``exact_end`` (EOB on the macroblock's last spare bit) and ``exact_keep``
+       (a coefficient there, EOB in pass 3) in ``make unit`` (``stage2_l5_exact_end``,
+       ``_hold3``, ``_stall``): the cursor write with no region under the head takes region 2
+       with its next free slot (a rule check), pass 2 of ``exact_keep`` ends in KEEP_TAIL
+       without KEEP_SPLIT (seen in the trace), events bit-exact, with the write port held 3 cycles and with the event
+       writer stalled. Ran and passed.
    * - L6
      - Reset in mid-segment and inside a write state is not described for stage 2.
      - Moderate
-     - Open. The plan is not yet amended.
-     - Bench run ``reset`` (reset at word 50) and ``make reset-check``. Reset inside a write
-       state is not covered.
+     - The plan (stage 2) says that ``rst_n`` in any cycle returns every lane to IDLE and the
+       table to pending entries with no spare bits and cursor 0, drops a write-back held at the
+       port, a held return and events not yet stored, and that stage 2 then decodes the next
+       segment offered from its start.
+     - Bench run ``reset`` (reset at word 50) and ``make reset-check``. Unit case
+       ``keep_split`` in ``make unit`` (``stage2_l6_reset_*``): reset in RUN at cycles 150 and
+       260, and inside KEEP_SPLIT and CURSOR_WRITE both in their first cycle and with the
+       write offered and held 3 cycles; in each, stage 2 idle, nothing written and the table
+       cleared through the reset and 8 cycles after, then the cut segment and the next one
+       decoded bit-exact. Ran and passed.
    * - L7
      - A pop of a used tag in the cycle before the write.
      - None found

@@ -136,9 +136,10 @@ The block-state table holds, for each of the 30 blocks, the spare-bit count, the
 index, the split codeword with its length, the event cursor and the pass state, 52 bits in
 all. The bit pointer is not stored, because it equals the area's end less the spare-bit count.
 The lanes share one read port, which they use when a block starts, and the allocator has its
-own. The lanes' write-back owns the entry only at the end of pass 1 and the allocator after
-that, so they never write the same field in one cycle. If they did, the allocator's write
-would win, and an assertion checks that it never happens.
+own. The lanes' write-back owns the spare count only at the end of pass 1 and the allocator
+after that (the other fields are set out below), so they never write the same field in one
+cycle. If they did, the allocator's write would win, and an assertion checks that it never
+happens.
 
 A lane's write-back leaves from registers. The write is formed in the first cycle of a write
 state, goes out in the next with the entry one-hot, so that the table's write enables start at
@@ -153,6 +154,58 @@ out of the entry decode. An assertion compares the registers with the search in 
 write. The next user's read select is formed one-hot from the search of unfinished blocks in
 the same way. Neither change moves a write or a read by a cycle, so the cycle counts are
 unchanged.
+
+A write-back is written back in the cycle the port takes it, not when it is formed or offered.
+The port takes one lane a cycle, round robin, so a lane's write may wait there; the unit bench
+also holds it up to 8 cycles. The lane leaves the write state only in the cycle its write is
+taken, and every read port sees the entry from the next cycle. The scheduler's test that a
+macroblock's six blocks have written back, and a lane's search for its next user, both read the
+status in the table, so neither acts on a write that the port still holds; the search also looks
+only at blocks after the current user. A wait at the port delays the decode but never changes
+what is decoded.
+
+After pass 1 the allocator's port owns each entry's spare count, through its hops and returns,
+and the lanes' write-back owns the status, coefficient index, split codeword, tail region and
+cursor. A lane writes a spare count only at the end of pass 1, for its own block, in the same
+write that ends the block's pending status, so before its macroblock's pass 2 can start. A
+return's write may land on an entry in the cycle a lane forms its cursor write for it; the two
+write different fields. A hop reads the donor's cursor into the fragment, so a lane's cursor
+writes, after its returns at the end of a pass-2 or pass-3 job and when a job runs out of bits,
+are taken before the job ends; another lane can be handed bits from that donor only after the
+end, because pass 2 of a macroblock runs on one lane and pass 3 starts once every pass 2 has
+ended. A lane asks the allocator for bits only in RUN, so never with a write of its own
+outstanding.
+
+A codeword error in pass 2 or 3 ends the user's block with its error end at the tail's cursor,
+and the area holding the failed codeword's last bit reads no further: the lane has the
+allocator set that area's spare count to 0, gives back the bits of its later fragments from the
+bit after the failed codeword, last fragment first, and goes on to the next user of the same
+job. Fragments of a request still in flight when the error is found arrive as any others do and
+are given back with the rest. The returns, after an error and at a job's end alike, wait until
+the request's last fragment has arrived, so no fragment arrives in the cycle before a cursor
+write and the held region and cursor still equal the search's.
+
+A lane counts an event's slot when it forms the event into its event register, which it does
+only when that register is free; the tail and head cursors step in that cycle. Only a pass-3
+run-out error end is not counted, since it is the last event its region takes. A cursor written
+back therefore counts every event the lane has formed, those the event writer has not yet taken
+included. A stall of the event writer holds the lane's next event, and with it the head, but
+never makes a count short. A lane ends a job only once its event register is empty, and stage 2
+ends a segment only once the writer has drained.
+
+When a job's bits run out exactly at a codeword's end, no region is under the head. The cursor
+write after the returns then takes the last region written, the tail, with its next free slot,
+and no other entry's cursor changes. A pass-2 job that runs out so, with no split codeword
+left, writes only its user's entry and the tail's cursor, and pass 3 continues the block from
+the tail.
+
+``rst_n`` clears stage 2 at once in any cycle, in mid-segment and inside a write state alike.
+Every lane goes back to IDLE with no write-back formed or offered, the event registers and the
+writer's staging words are emptied, the allocator drops its request and any return it holds,
+and every table entry is pending with no spare bits and its cursor at 0. A write-back held at
+the port, a return not yet written and events not yet in the store are dropped, never finished
+after the reset. Stage 2 keeps nothing of the cut segment: it waits for ``seg_valid`` and
+decodes the segment then offered from its start.
 
 With ``LANES`` = 3, stage 2 takes about 450 cycles for an ordinary segment. A segment whose bits
 are mostly decoded in pass 3 by one lane takes longest. The worst seen in the unit bench is

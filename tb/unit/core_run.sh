@@ -55,6 +55,54 @@ python3 tb/unit/stage2_vectors.py --out "$out/stage2.hex"
 segments=$(wc -l < "$out/stage2.hex.names")
 run stage2 "$out/stage2/stage2" +vectors="$out/stage2.hex" +segments="$segments"
 
+# Run the directed segments of the review rows on the lane's held write-back
+# (doc/design_review.rst, L1 to L6) with the write-back port held, the event writer
+# stalled or a reset inside a lane state; each run needs the case it names reached
+echo "core_run: stage 2 review cases"
+directed() {
+    python3 tb/unit/stage2_vectors.py --directed --only "${2:-$1}" --out "$out/stage2_$1.hex" > /dev/null
+}
+case_run() {
+    vectors=$out/stage2_$1.hex
+    name=$2
+    shift 2
+    run "stage2_$name" "$out/stage2/stage2" +vectors="$vectors" +segments="$(wc -l < "$vectors.names")" "$@"
+}
+directed three_finish
+for hold in 1 2 3 4 5; do
+    case_run three_finish "l2_hold$hold" +wb_hold=$hold +need_writers=3
+done
+directed pass3_cursor
+directed pass3
+for hold in 0 1 3 8; do
+    case_run pass3_cursor "l1_cursor_hold$hold" +wb_hold=$hold +need_cursor_hops=1
+    case_run pass3 "l1_pass3_hold$hold" +wb_hold=$hold
+done
+directed donor_error
+for hold in 0 1 3; do
+    case_run donor_error "l4_donor_error_hold$hold" +wb_hold=$hold +need_error_grants=1
+done
+# reset in mid-segment (RUN from cycle 150 and 260) and inside KEEP_SPLIT and CURSOR_WRITE, in
+# their first cycle and with the write offered and held; then the next segment
+directed keep_split keep_split,three_finish
+case_run keep_split l6_reset_run150 +reset_state=1 +reset_after=150 +need_reset=1
+case_run keep_split l6_reset_run260 +reset_state=1 +reset_after=260 +need_reset=1
+case_run keep_split l6_reset_keep_split +reset_state=14 +need_reset=1
+case_run keep_split l6_reset_keep_split_held +reset_state=14 +reset_loaded=1 +wb_hold=3 +need_reset=1
+case_run keep_split l6_reset_cursor_write +reset_state=18 +need_reset=1
+case_run keep_split l6_reset_cursor_write_held +reset_state=18 +reset_loaded=1 +wb_hold=3 +need_reset=1
+# the event writer refusing a lane's events for 12 cycles after it leaves RUN, then after every
+# event too, then with the write-back port held as well
+directed cursor_stall keep_split,pass3_cursor
+case_run cursor_stall l3_stall_after_run +ev_stall=12 +need_stalled_cursor=3
+case_run cursor_stall l3_stall_every_event +ev_stall=12 +ev_every=1 +need_stalled_cursor=6
+case_run cursor_stall l3_stall_every_event_hold3 +ev_stall=12 +ev_every=1 +wb_hold=3 +need_stalled_cursor=2
+# bits running out exactly at a codeword's end in pass 2, at an EOB and at a coefficient
+directed exact_end exact_end,exact_keep
+case_run exact_end l5_exact_end +need_headless=1
+case_run exact_end l5_exact_end_hold3 +wb_hold=3 +need_headless=1
+case_run exact_end l5_exact_end_stall +ev_stall=12 +ev_every=1 +need_headless=1 +need_stalled_cursor=3
+
 # Run stage 3 on the model's event store images, with and without tile stalls
 echo "core_run: stage 3"
 python3 tb/unit/io_vectors.py stream "$out/mixed" --seed 1

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write stage-2 vectors: segment buffer, header bank, event store image and error count."""
+"""Write stage-2 vectors: segment buffer, header bank, event store image, error count and the
+block-state table's spare counts and cursors after the segment."""
 
 import argparse
 import glob
@@ -83,6 +84,101 @@ def pass3_segment():
     return [("pass3", dv_encoder.directed_segment(0, 0, blocks))]
 
 
+SHORT = dv_encoder.ENCODE[(0, 1)] + "0"
+
+
+def shorts(count):
+    return SHORT * count + dv_tables.EOB_CODE
+
+
+def three_finish_segment():
+    # Review row L2: in macroblocks 0 to 3 the first two blocks of every three hold two
+    # codewords more than the third, so the three lanes of pass 1 end together and, with the
+    # write port held a cycle or more, all three offer their write-backs at once. In
+    # macroblock 4 three blocks overflow, so one pass-2 job and then pass 3 go from user to
+    # user through SPILL_EOB and NEXT_USER.
+    blocks = []
+    for block in range(4 * dv_tables.MACROBLOCK_BLOCKS):
+        blocks.append(shorts(10 if block % 3 == 2 else 12))
+    blocks += [shorts(62), shorts(62), shorts(3), shorts(3), shorts(50), shorts(3)]
+    return [("three_finish", dv_encoder.directed_segment(1, 2, blocks))]
+
+
+def pass3_cursor_segment():
+    # Review row L1: macroblock 1's pass 2 ends inside donor block 7, so the bits fetched past
+    # block 6's EOB go back to block 7 and its cursor is written after the return; pass 3 then
+    # hops block 7 for block 0, whose events must land after block 6's in region 7.
+    blocks = [shorts(3)] * dv_tables.SEGMENT_BLOCKS
+    blocks[0] = shorts(62)
+    for b in range(1, 6):
+        blocks[b] = shorts(30 if b < 4 else 20)
+    blocks[6] = shorts(38)
+    blocks[7] = shorts(8)
+    return [("pass3_cursor", dv_encoder.directed_segment(2, 3, blocks))]
+
+
+def donor_error_segment():
+    # Review row L4: block 0 overflows by 92 bits into donor 1 (81 spare bits), donor 2 and
+    # donor 3 (12 each), so its third request hops all three donors; its 64th coefficient, past
+    # position 63, lies in donor 2, which then gives no more bits. Blocks 4 and 6 overflow too,
+    # so pass 2 goes on after the error and pass 3 runs.
+    blocks = [shorts(3)] * dv_tables.SEGMENT_BLOCKS
+    blocks[0] = SHORT * 64
+    blocks[1] = shorts(5)
+    blocks[2] = shorts(28)
+    blocks[3] = shorts(28)
+    blocks[4] = shorts(30)
+    blocks[6] = shorts(45)
+    return [("donor_error", dv_encoder.directed_segment(3, 4, blocks))]
+
+
+def keep_split_segment():
+    # Review row L6: macroblock 0 has 30 spare bits in block 1 and 12 in block 2 and none
+    # elsewhere; block 0's codes fill its area and block 1's spare bits exactly, and its next
+    # codeword, an amplitude escape of 16 bits, starts on block 2's first spare bit, so pass 2
+    # runs out in KEEP_SPLIT with the split region (2) apart from the tail region (1). Pass 3
+    # finishes block 0 from macroblock 1 and ends in CURSOR_WRITE.
+    code4 = dv_encoder.ENCODE[(0, 2)] + "0"
+    escape = dv_tables.AMPLITUDE_ESCAPE_PREFIX + format(100, "08b") + "0"
+    chroma_full = SHORT * 20 + code4 + dv_tables.EOB_CODE
+    blocks = [shorts(3)] * dv_tables.SEGMENT_BLOCKS
+    blocks[0] = SHORT * 42 + code4 + escape + shorts(10)
+    blocks[1] = shorts(22)
+    blocks[2] = shorts(28)
+    blocks[3] = shorts(32)
+    blocks[4] = chroma_full
+    blocks[5] = chroma_full
+    return [("keep_split", dv_encoder.directed_segment(0, 6, blocks))]
+
+
+def exact_end_segments():
+    # Review row L5: macroblock 0 has 36 spare bits in each of blocks 1 and 2 and none elsewhere,
+    # and block 0's codes fill its area and those 72 bits exactly. In exact_end its EOB ends on
+    # the last spare bit, so pass 2 ends with no region under the head and its cursor write
+    # takes the last region written; in exact_keep a coefficient ends there instead, so pass 2
+    # runs out with nothing split and pass 3 adds the EOB from macroblock 1.
+    code4 = dv_encoder.ENCODE[(0, 2)] + "0"
+    escape = dv_tables.AMPLITUDE_ESCAPE_PREFIX + format(100, "08b") + "0"
+    chroma_full = SHORT * 20 + code4 + dv_tables.EOB_CODE
+    blocks = [shorts(3)] * dv_tables.SEGMENT_BLOCKS
+    blocks[1] = shorts(20)
+    blocks[2] = shorts(20)
+    blocks[3] = shorts(32)
+    blocks[4] = chroma_full
+    blocks[5] = chroma_full
+    segments = []
+    for name, first in (("exact_end", escape * 3 + shorts(40)),
+                        ("exact_keep", escape * 3 + code4 + SHORT * 40 + shorts(2))):
+        blocks[0] = first
+        segments.append((name, dv_encoder.directed_segment(0, 7, blocks)))
+    return segments
+
+
+def directed_segments():
+    return (three_finish_segment() + pass3_cursor_segment() + pass3_segment() + donor_error_segment() +
+            keep_split_segment() + exact_end_segments())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default="tests/cases")
@@ -91,8 +187,23 @@ def main():
     parser.add_argument("--tight", type=int, default=16)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--limit", type=int, default=0, help="keep at most this many case segments")
+    parser.add_argument("--directed", action="store_true",
+                        help="write only the directed segments of the review rows")
+    parser.add_argument("--only", default="",
+                        help="with --directed, write only the segments of these names, comma-separated, in order")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+
+    if arguments.directed:
+        segments = directed_segments()
+        if arguments.only:
+            named = dict(segments)
+            try:
+                segments = [(name, named[name]) for name in arguments.only.split(",")]
+            except KeyError as missing:
+                parser.error("no directed segment named %s" % missing)
+        write(segments, arguments.out)
+        return
 
     segments = case_segments(arguments.cases)
     if arguments.limit:
@@ -105,9 +216,12 @@ def main():
         print("stage2_vectors: no tight segments (%s)" % problem)
 
     segments += pass3_segment()
+    write(segments, arguments.out)
 
+
+def write(segments, path):
     names = []
-    with open(arguments.out, "w") as out:
+    with open(path, "w") as out:
         out.write("// generated by tb/unit/stage2_vectors.py\n")
         for name, words in segments:
             if not isinstance(words, list):
@@ -122,10 +236,13 @@ def main():
             for value, defined in zip(data, mask):
                 out.write("%016x%016x\n" % (defined, value))
             out.write("%032x\n" % stage2.codeword_errors)
+            # spare count and cursor of each area and region after pass 3
+            for area, cursor in zip(stage2.areas, stage2.store.cursor):
+                out.write("%032x\n" % ((area.spare() << 8) | cursor))
             names.append(name)
-    with open(arguments.out + ".names", "w") as out:
+    with open(path + ".names", "w") as out:
         out.write("\n".join(names) + "\n")
-    print("stage2_vectors: %d segments in %s" % (len(segments), arguments.out))
+    print("stage2_vectors: %d segments in %s" % (len(segments), path))
 
 
 if __name__ == "__main__":
