@@ -55,9 +55,7 @@ puts $file "set_load 0.006"
 close $file
 # Map with ABC's delay-driven mapper (&nf), and without its buffering
 # Against a dch/map script, &nf gave 22% fewer cells and cleared every inverse-DCT path at zero wire
-# load. Five rounds of delay-oriented restructuring (&syn2, &if -g, &synch2) ahead of each mapping
-# took 0.28 to 0.64 ns off the lane's codeword loop at zero wire load, for 5% more lane area.
-# Buffers are left to repair after placement, which sees the wires.
+# load. Buffers are left to repair after placement, which sees the wires.
 abc -liberty $cell_lib {*}$dont_use -constr $constraints -D 7000 -script flow/abc_delay.script
 
 # Tie constants and clean up
