@@ -175,9 +175,12 @@ proc run_hook {name} {
 # 0.21 fF/um at the slow corner on the routed pass of aabe9bc, and the sign-off scales wire
 # capacitance by 1.12 at the slow corner and 0.88 at the fast one. The values below are fitted to
 # that extraction (runs/correlation.rst). The signal wire resistance is that of nets 300 to 1,000 um
-# long, where wire delay counts.
+# long, where wire delay counts. The clock wire takes 0.52 ohm/um, a fit of the mean insertion of
+# the routed tree of cb3c32e (2.712 ns extracted at the slow corner, 3.686 ns estimated at the mean
+# clock net's 3.25 ohm/um), since that mean is set by the leaf nets' vias while the trunk runs on
+# Metal4 and Metal5.
 set wire_capacitance {Metal2 1.461e-4 Metal3 1.717e-4 Metal4 1.598e-4 Metal5 1.873e-4 signal 1.706e-4 clock 1.633e-4}
-set wire_resistance {Metal2 4.4e-4 Metal3 4.4e-4 Metal4 4.4e-4 Metal5 4.4e-4 signal 1.3e-3 clock 3.25e-3}
+set wire_resistance {Metal2 4.4e-4 Metal3 4.4e-4 Metal4 4.4e-4 Metal5 4.4e-4 signal 1.3e-3 clock 5.2e-4}
 set via_resistance {Via1 2.0e-2 Via2 2.0e-2 Via3 2.0e-2 Via4 2.0e-2 TopVia1 4.0e-3 TopVia2 2.2e-3}
 set corner_capacitance_scale {slow 1.12 fast 0.88}
 
