@@ -8,7 +8,8 @@ ROUTE_THREADS ?= 12
 export STAGE_THREADS ROUTE_THREADS
 PYTHON ?= python3
 
-.PHONY: cts groute droute eco eco-correlation finish gds clock-report clock-tree route-detours views views-final
+.PHONY: cts groute droute eco eco-correlation finish extract gds clock-report clock-tree route-detours views \
+  views-final
 
 cts: dplace
 	$(call flow_stage,cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/detail_place.odb,$(OPENROAD) -exit flow/cts.tcl,$(FLOW_BUILD)/cts.odb)
@@ -26,6 +27,10 @@ eco: droute
 finish: eco
 	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco.odb,$(OPENROAD) -exit flow/finish.tcl,$(FLOW_BUILD)/final.odb)
 
+# Extraction of the finished database, nominal and scaled to each corner as the ECO's
+extract: finish
+	$(call flow_stage,extract,flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/final.odb,EXTRACT_DB=$(FLOW_BUILD)/final.odb EXTRACT_SPEF=$(FLOW_BUILD)/final $(OPENROAD) -exit flow/extract.tcl,$(FLOW_BUILD)/final_fast.spef)
+
 # The ECO's extraction against the sign-off's SPEF of the finished database, and the check on
 # SPEF without the corner scaling
 SIGNOFF_PARASITICS ?= build/signoff/dvdec/parasitics
@@ -39,13 +44,29 @@ gds: finish
 	$(call flow_stage,gds,flow/gds.py $(FLOW_BUILD)/final.def,$(KLAYOUT) -b -r flow/gds.py -rd build_dir=$(FLOW_BUILD),$(FLOW_BUILD)/final.gds)
 
 # Clock skew and insertion, one corner and mode a session
-clock-report: cts
-	status=0; \
-	for run in func:slow func:fast shift:fast; do \
-	  CLOCK_DB=$(FLOW_BUILD)/cts.odb CLOCK_MODE=$${run%:*} CLOCK_CORNER=$${run#*:} \
-	    $(OPENROAD) -exit scripts/clock_report.tcl || status=1; \
+# The finished database on the extraction of its corner is judged. The tree database on its wire
+# estimate is printed beside it and not judged.
+CLOCK_RUNS := func:slow func:fast shift:fast
+
+clock-report: cts extract
+	@status=0; \
+	for run in $(CLOCK_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  echo "clock-report: $$mode mode, $$corner corner, tree estimate"; \
+	  CLOCK_WIRES=estimate CLOCK_DB=$(FLOW_BUILD)/cts.odb CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    $(OPENROAD) -no_splash -exit scripts/clock_report.tcl || status=1; \
+	  echo "clock-report: $$mode mode, $$corner corner, extracted"; \
+	  CLOCK_WIRES=extracted CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final_$$corner.spef \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) -no_splash -exit scripts/clock_report.tcl || status=1; \
+	  for kind in _estimate ""; do \
+	    if ! grep -qx "verdict PASS" $(FLOW_BUILD)/clock_report_$${mode}_$$corner$$kind.rpt 2>/dev/null; then \
+	      echo "clock-report: no passing verdict in $(FLOW_BUILD)/clock_report_$${mode}_$$corner$$kind.rpt"; status=1; \
+	    fi; \
+	  done; \
 	done; \
-	exit $$status
+	OPENROAD=$(OPENROAD) tests/cases/clock_report_bad.sh $(FLOW_BUILD) || status=1; \
+	if [ $$status != 0 ]; then echo "clock-report: FAIL"; exit 1; fi; \
+	echo "clock-report: PASS, $(CLOCK_RUNS) within limits on the extracted wires"
 
 # Signal nets whose global route runs far beyond their half-perimeter, with their drivers
 route-detours: groute

@@ -1,21 +1,39 @@
 # Clock tree report
-# Usage: CLOCK_DB=build/flow/cts.odb CLOCK_CORNER=slow CLOCK_MODE=func openroad -exit scripts/clock_report.tcl
-#
-# Insertion is the late arrival of the rising edge at a clock pin, counted from the clock's port with
-# the SDC's derates, at one corner a session. Skew is the largest minus the smallest insertion over
-# the flops of one clock. The SRAM lead is the core flops' mean insertion minus the insertion at
-# each SRAM clock pin. Every net of a clock tree must drive at most 8 pins.
 source flow/common.tcl
 
-set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/cts.odb"}]
+# Pick the wires
+# The figure of record reads the finished database with the flow's extraction of its corner.
+# CLOCK_WIRES=estimate reads the tree database on placement or global-route estimates instead,
+# and its figures are printed but not judged.
+set wires [expr {[info exists ::env(CLOCK_WIRES)] ? $::env(CLOCK_WIRES) : "extracted"}]
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
-if {![file exists $database]} {
-  puts "Clock report: FAIL: no database $database"
+if {$wires ni {extracted estimate}} {
+  puts "Clock report: FAIL: CLOCK_WIRES must be extracted or estimate, not '$wires'"
   exit 1
 }
 if {$corner ni $corner_names} {
   puts "Clock report: FAIL: no corner $corner"
+  exit 1
+}
+if {$mode ni {func shift}} {
+  puts "Clock report: FAIL: no mode $mode"
+  exit 1
+}
+set default_database [expr {$wires eq "extracted" ? "$build_dir/final.odb" : "$build_dir/cts.odb"}]
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : $default_database}]
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$build_dir/final_$corner.spef"}]
+set suffix [expr {$wires eq "extracted" ? "" : "_estimate"}]
+set report_file $build_dir/clock_report_${mode}_$corner$suffix.rpt
+file delete $report_file
+
+# Check the inputs
+if {![file exists $database]} {
+  puts "Clock report: FAIL: no database $database"
+  exit 1
+}
+if {$wires eq "extracted" && ![file exists $spef]} {
+  puts "Clock report: FAIL: no SPEF $spef"
   exit 1
 }
 
@@ -26,38 +44,58 @@ set limits [dict create \
   fast {skew 0.20 offset 0.08 lead_min 0.15 lead_max 0.65 fanout 8}]
 foreach {key name} {skew CLOCK_SKEW_LIMIT offset CLOCK_OFFSET_LIMIT lead_min CLOCK_LEAD_MIN lead_max CLOCK_LEAD_MAX} {
   if {[info exists ::env($name)]} {
+    puts "Clock report: $key limit set to $::env($name) by $name"
     dict set limits $corner $key $::env($name)
   }
 }
 set limit [dict get $limits $corner]
 
 # Open the database at one corner
-puts "Clock report: $database at the $corner corner in $mode mode"
 set_thread_count 4
 read_db $database
-foreach lib [corner_libs $corner] {
-  read_liberty $lib
-}
 set ::clock_tree_built 1
-read_constraints [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
-set_wires $corner
-if {[grt::have_routes]} {
-  estimate_parasitics -global_routing
+set sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
+if {$wires eq "extracted"} {
+  puts "Clock report: $database with $spef at the $corner corner in $mode mode"
+  define_corners $corner
+  foreach lib [corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+
+  # Read the wires ahead of the constraints, whose port budgets count from the clock arrivals
+  read_spef -corner $corner $spef
+  read_constraints $sdc
+  set source "extracted $spef"
 } else {
-  estimate_parasitics -placement
+  puts "Clock report: $database at the $corner corner in $mode mode, estimate only"
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+  read_constraints $sdc
+  set_wires $corner
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set source "estimate global_routing"
+  } else {
+    estimate_parasitics -placement
+    set source "estimate placement"
+  }
 }
 sta::worst_slack -max
 set block [ord::get_db_block]
 
 set failures {}
+set gaps {}
 set lines {}
 proc note {line} {
-  global lines
-  puts $line
+  global lines wires
+  puts "$wires $line"
   lappend lines $line
 }
 
 # Insertion at every flop of each clock
+# Insertion is the late arrival of the rising edge at the clock pin, counted from the clock's port
+# with the constraints' derates. Skew is the largest minus the smallest insertion over one clock.
 set means [dict create]
 foreach clock {clk axi_clk} {
   set values {}
@@ -65,7 +103,7 @@ foreach clock {clk axi_clk} {
     lappend values [get_property $pin arrival_max_rise]
   }
   if {![llength $values]} {
-    lappend failures "$clock reaches no flop"
+    lappend gaps "$clock reaches no flop"
     continue
   }
   set values [lsort -real $values]
@@ -89,10 +127,17 @@ if {[dict size $means] == 2} {
 }
 
 # Lead of each SRAM clock pin over the core flops
+# The lead is the core flops' mean insertion minus the insertion at the SRAM's clock pin.
+set macros 0
 set leads {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  incr macros
   set pin [sta::find_pin [$inst getName]/A_CLK]
+  if {$pin eq "" || ![dict exists $means clk]} {
+    lappend gaps "no insertion at [$inst getName]/A_CLK"
+    continue
+  }
   set arrival [get_property $pin arrival_max_rise]
   set lead [expr {[dict get $means clk] - $arrival}]
   lappend leads $lead
@@ -102,15 +147,20 @@ foreach inst [$block getInsts] {
       [dict get $limit lead_min] [dict get $limit lead_max]]
   }
 }
+if {$macros == 0} {
+  lappend gaps "no SRAM in $database"
+}
 if {[llength $leads]} {
   note [format "sram_lead_mean_ns %.3f" [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
 }
 
 # Fanout of every net in the clock trees
-# The walk passes through buffers, inverters and clock gates, and stops at any other cell.
+# The walk passes through buffers, inverters and clock gates, and stops at any other cell. Every
+# clock net must drive at most 8 pins.
 set widest 0
 set widest_net ""
 set nets 0
+set clock_drivers {}
 foreach clock {clk axi_clk} {
   set frontier [list [[$block findBTerm $clock] getNet]]
   while {[llength $frontier]} {
@@ -119,6 +169,9 @@ foreach clock {clk axi_clk} {
     incr nets
     set loads 0
     foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend clock_drivers [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
       if {![$iterm isInputSignal]} continue
       incr loads
       set inst [$iterm getInst]
@@ -131,6 +184,9 @@ foreach clock {clk axi_clk} {
         }
       }
     }
+    foreach bterm [$net getBTerms] {
+      lappend clock_drivers [$bterm getName]
+    }
     if {$loads > $widest} {
       set widest $loads
       set widest_net [$net getName]
@@ -142,23 +198,68 @@ if {$widest > [dict get $limit fanout]} {
   lappend failures "clock net $widest_net drives $widest pins, over [dict get $limit fanout]"
 }
 
-# Slack in this mode, for the record
+# Check that the SPEF covers every clock net
+# A net that the SPEF misses is timed without wire, which would make the tree look faster.
+if {$wires eq "extracted"} {
+  utl::teeStringBegin
+  report_parasitic_annotation -report_unannotated
+  set text [utl::teeStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    lappend gaps "no annotation summary from report_parasitic_annotation"
+  } else {
+    set missing [dict create]
+    foreach line [split $text \n] {
+      dict set missing [string map {\\ ""} [string trim $line]] 1
+    }
+    set bare {}
+    foreach driver $clock_drivers {
+      if {[dict exists $missing $driver]} {
+        lappend bare $driver
+      }
+    }
+    note "unannotated_drivers $unannotated partially_unannotated_drivers $partial clock_drivers_unannotated [llength $bare]"
+    if {[llength $bare]} {
+      lappend gaps "[llength $bare] clock nets without extracted wires, first [lindex $bare 0]"
+    }
+  }
+}
+
+# Record the slack in this mode
 note [format "setup_wns_ns %.3f hold_wns_ns %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Write the report and judge it
-set report [open $build_dir/clock_report_${mode}_$corner.rpt w]
+# Write the report
+set report [open $report_file w]
 puts $report "database $database"
+puts $report "wires $source"
 puts $report "corner $corner"
 puts $report "mode $mode"
+puts $report "limits [dict get $limits $corner]"
 foreach line $lines {
   puts $report $line
 }
+
+# Judge the extracted figures only
+# A figure that could not be measured fails the estimate too.
+if {$wires eq "estimate"} {
+  foreach failure $failures {
+    puts $report "over $failure (estimate, not judged)"
+    puts "Clock report: estimate over a limit, not judged: $failure"
+  }
+  set failures {}
+}
+set failures [concat $gaps $failures]
 foreach failure $failures {
   puts $report "FAIL $failure"
   puts "Clock report: FAIL: $failure"
 }
+puts $report "verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]"
 close $report
 if {[llength $failures]} {
   exit 1
 }
-puts "Clock report: $corner corner in $mode mode within limits"
+if {$wires eq "estimate"} {
+  puts "Clock report: estimate written to $report_file"
+} else {
+  puts "Clock report: $corner corner in $mode mode within limits on the extracted wires"
+}
