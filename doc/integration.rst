@@ -346,9 +346,11 @@ Open items
   exceed the SRAM's slew limit at the slow corner (0.90 and 0.70 ns against 0.595 ns), and the
   first also at the typical corner (0.506 ns against 0.476 ns). No other pin exceeds a slew or
   capacitance limit, and every register clock pin is within 150 ps of slew.
-- The project's own clock report (``make clock-report`` on the clock tree of b7e0dc8) finds
-  ``clk`` skew at 0.376 ns (slow) and 0.273 ns (fast) against limits of 0.30 and 0.20 ns. The
-  ``axi_clk`` skew and its offset from ``clk`` are within their limits.
+- The project's own clock report, which at b7e0dc8 read the clock tree database on its wire
+  estimate, found ``clk`` skew at 0.376 ns (slow) and 0.273 ns (fast) against limits of 0.30
+  and 0.20 ns. The ``axi_clk`` skew and its offset from ``clk`` were within their limits. The
+  report now judges the finished database with the flow's extraction of each corner, and this
+  note has no figure from it yet.
 - The models carry no on-chip variation and no slew dependence at the inputs.
 - The kit's extraction rules have one process model, so the slow corner is timed with nominal
   wires rather than the worst case.

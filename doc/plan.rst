@@ -315,6 +315,17 @@ You can read the tree level by level with ``make clock-tree``, which writes
 ``clock_tree_slow.rpt`` with the drivers, the sinks, the wire and the mean arrival of each
 level, and the setup cost of the clock derate.
 
+The clock report (``make clock-report``) judges the tree on the finished, routed database
+with the flow's own extraction, read for one corner in each session. Insertion is the late
+arrival of the rising edge at a clock pin, counted from the clock's port with the derates of
+the constraints. Skew, the ``axi_clk`` offset, the SRAM lead and the fanout of the clock nets
+are all taken from those arrivals and nets. The report also reads the tree database on its
+wire estimate and prints the same figures, marked as an estimate. They are not judged,
+because the routed tree differs from them (see Insertion and its cost). The report fails
+when a database, a SPEF or one of its figures is missing, or when the SPEF leaves a clock net
+without wire. The figures below that name ``make clock-report`` were read on the tree
+database, before the report moved to the extracted wires.
+
 Clock slew
 ~~~~~~~~~~
 
@@ -396,7 +407,8 @@ at the slow corner (placement estimate), has these levels:
 
 The registers sit at levels 13 to 16 and the six SRAM clock pins at level 10.
 
-The registers' mean insertion is 3.01 ns at the slow corner (``make clock-report``). Setup
+The registers' mean insertion is 3.01 ns at the slow corner (``make clock-report``, tree
+estimate). Setup
 pays the 5% late and early derates only on the part below the point where the launch and
 capture paths part, because the common part is credited back. On the worst path, between two
 registers of the second VLC lane whose clocks part at the first H-tree branch, that part is
@@ -412,7 +424,8 @@ A lower insertion is not taken in this pass, for these reasons:
   stage estimated 3.0 ns. Holding the trunk to those layers at the tree stage would lower the
   estimate rather than the routed tree.
 - Stronger drivers and fewer levels. The tree step of 5bfd90c run with 400 um between buffers
-  and ``buf_4`` to ``buf_16`` (stopped before setup repair, measured as the clock report does)
+  and ``buf_4`` to ``buf_16`` (stopped before setup repair, measured as the clock report's
+  estimate is)
   had 2.59 ns of insertion and 6 to 7 buffers from the root to the registers instead of 11 to
   12, but its skew was 0.47 ns at the slow corner and 0.34 ns at the fast one, over the clock
   report's limits of 0.30 and 0.20 ns.
