@@ -247,6 +247,13 @@ chrominance pitch must be at least 23 words, because a 525/60 right-edge word co
 chrominance bytes 176 to 183 of its line and bytes 180 to 183 are padding that the block
 writes as zero.
 
+Metal fill and density
+----------------------
+
+The delivered GDS carries no metal fill. The block's DRC runs leave out the density rules
+(sign-off runs of b7e0dc8 and 773bf63), and density is left to the chip-level fill. You must
+therefore fill the block's area with the rest of the chip and check density at the top level.
+
 Hand-off views
 --------------
 
@@ -358,5 +365,4 @@ Open items
 - ``scan_out[7]`` is driven by an ``axi_clk`` flop at the end of chain 7, while the ``func``
   constraints time every scan output on ``clk``. The models give its arc against ``axi_clk``,
   and the views check waives the difference. The pin carries no function in ``func`` mode.
-- The GDS has no metal fill, so the chip's fill must cover the block.
 - There is no typical-corner model, and power has been computed at the typical corner only.
