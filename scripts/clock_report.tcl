@@ -201,9 +201,9 @@ if {$widest > [dict get $limit fanout]} {
 # Check that the SPEF covers every clock net
 # A net that the SPEF misses is timed without wire, which would make the tree look faster.
 if {$wires eq "extracted"} {
-  utl::teeStringBegin
+  utl::redirectStringBegin
   report_parasitic_annotation -report_unannotated
-  set text [utl::teeStringEnd]
+  set text [utl::redirectStringEnd]
   if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
       ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     lappend gaps "no annotation summary from report_parasitic_annotation"
@@ -220,7 +220,7 @@ if {$wires eq "extracted"} {
     }
     note "unannotated_drivers $unannotated partially_unannotated_drivers $partial clock_drivers_unannotated [llength $bare]"
     if {[llength $bare]} {
-      lappend gaps "[llength $bare] clock nets without extracted wires, first [lindex $bare 0]"
+      lappend gaps "clock nets without extracted wires ([llength $bare], first [lindex $bare 0])"
     }
   }
 }

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Clock report on a missing SPEF and a tight skew limit
+# Clock report on a missing SPEF, a tight skew limit and missing clock wires
 #
 # Usage: tests/cases/clock_report_bad.sh [flow build folder]
 #   default build/flow, which must hold final.odb and final_slow.spef
@@ -44,7 +44,25 @@ done
 run_case missing_spef "no SPEF" CLOCK_SPEF=$work/final_slow.spef
 run_case tight_skew "clk skew" CLOCK_SPEF=$build/final_slow.spef CLOCK_SKEW_LIMIT=0.01
 
+# Drop the wires of the clock leaf nets whose names begin clknet_leaf_1 from a copy of the SPEF
+python3 - $build/final_slow.spef $work/leaves_dropped_slow.spef <<'END'
+import re, sys
+text = open(sys.argv[1]).read()
+names = set(re.findall(r"(?m)^(\*\d+) clknet_leaf_1\S*$", text))
+blocks = re.split(r"(?m)^(?=\*D_NET )", text)
+kept = [block for block in blocks if not (block.startswith("*D_NET ") and block.split()[1] in names)]
+open(sys.argv[2], "w").write("".join(kept))
+print(f"clock_report_bad: {len(blocks) - len(kept)} clock leaf nets dropped from the SPEF copy")
+sys.exit(0 if len(blocks) > len(kept) else 1)
+END
+if [ $? -ne 0 ]; then
+  echo "clock_report_bad: FAIL, no clock leaf net to drop in $build/final_slow.spef"
+  status=1
+else
+  run_case dropped_leaves "clock nets without extracted wires" CLOCK_SPEF=$work/leaves_dropped_slow.spef
+fi
+
 if [ $status -ne 0 ]; then
   exit 1
 fi
-echo "clock_report_bad: PASS, the report failed on both cases as it should"
+echo "clock_report_bad: PASS, the report failed on every case as it should"
