@@ -8,7 +8,7 @@ ROUTE_THREADS ?= 12
 export STAGE_THREADS ROUTE_THREADS
 PYTHON ?= python3
 
-.PHONY: cts groute droute eco eco-correlation finish extract gds clock-report clock-tree route-detours views \
+.PHONY: cts groute droute eco eco-correlation finish extract gds clock-report clock-slew clock-tree route-detours views \
   views-final
 
 cts: dplace
@@ -67,6 +67,10 @@ clock-report: cts extract
 	OPENROAD=$(OPENROAD) tests/cases/clock_report_bad.sh $(FLOW_BUILD) || status=1; \
 	if [ $$status != 0 ]; then echo "clock-report: FAIL"; exit 1; fi; \
 	echo "clock-report: PASS, $(CLOCK_RUNS) within limits on the extracted wires"
+
+# Clock slew at the register clock pins, extracted against the placement estimate, at the typical corner
+clock-slew: extract
+	CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final.spef $(OPENROAD) -exit scripts/clock_slew_extracted.tcl
 
 # Signal nets whose global route runs far beyond their half-perimeter, with their drivers
 route-detours: groute

@@ -2,9 +2,12 @@
 source flow/common.tcl
 
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/final.odb"}]
-if {![file exists $database]} {
-  puts "Clock slew: FAIL: no database $database"
-  exit 1
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$build_dir/final.spef"}]
+foreach file [list $database $spef] {
+  if {![file exists $file]} {
+    puts "Clock slew: FAIL: no $file"
+    exit 1
+  }
 }
 
 # Open the routed database at the typical corner, where sign-off holds clock slew to 150 ps
@@ -28,7 +31,12 @@ foreach master $sram_masters {
 }
 set ::clock_tree_built 1
 read_constraints $func_sdc
-set_wires
+
+# Estimate with nominal wire capacitance
+# set_wires names the slow and fast corners unless it is given the session's one, and this session
+# has a single unnamed corner, so the typical corner is added with the extraction's nominal scale.
+dict set corner_capacitance_scale typical 1.0
+set_wires typical
 
 # Read the slew at every register clock pin
 proc clock_slews {} {
@@ -40,13 +48,10 @@ proc clock_slews {} {
   return $slews
 }
 
-# Estimate from placement, then extract with the platform's OpenRCX rules
+# Estimate from placement, then read the flow's nominal extraction
 estimate_parasitics -placement
 set estimated [clock_slews]
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/clock_slew_typical.spef
-read_spef $build_dir/clock_slew_typical.spef
+read_spef $spef
 set extracted [clock_slews]
 
 # Compare pin by pin
@@ -63,6 +68,10 @@ dict for {pin slew} $extracted {
 }
 set ratios [lsort -real $ratios]
 set count [llength $ratios]
+if {$count == 0 || [lindex $ratios 0] == 1.0 && [lindex $ratios end] == 1.0} {
+  puts "Clock slew: FAIL: $spef changed no clock pin's slew"
+  exit 1
+}
 set lines [list [format "pins %d extracted_over_estimate median %.2f p99 %.2f max %.2f" $count \
   [lindex $ratios [expr {$count / 2}]] [lindex $ratios [expr {int($count * 0.99)}]] [lindex $ratios end]]]
 foreach entry [lrange [lsort -real -decreasing -index 0 $worst] 0 9] {
@@ -73,6 +82,7 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $worst] 0 9] {
 # Write the report
 set report [open $build_dir/clock_slew_typical.rpt w]
 puts $report "database $database"
+puts $report "spef $spef"
 foreach line $lines {
   puts $line
   puts $report $line
