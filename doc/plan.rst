@@ -335,7 +335,9 @@ the loads of clock nets the slow corner's output slew of ``buf_8`` and ``buf_16`
 pins came within 6% of the placement estimate (99th percentile over 12,521 pins, OpenRCX on the
 routed database of aabe9bc, ``scripts/clock_slew_extracted.tcl``). The tree is therefore built to 150 ps x 1.40 / 1.06, or 200 ps, at
 the slow corner. The fast corner's slews are about 0.7 times the typical ones and never bind.
-Only registers hung on branch nets exceeded that ratio, up to 1.83 times the estimate.
+Only registers hung on branch nets exceeded that ratio, up to 1.83 times the estimate. You
+can repeat the comparison on a finished database with ``make clock-slew``, which reads the
+nominal SPEF of ``make extract`` where the run of aabe9bc extracted in its own session.
 
 AXI clock
 ~~~~~~~~~
