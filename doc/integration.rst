@@ -247,6 +247,13 @@ chrominance pitch must be at least 23 words, because a 525/60 right-edge word co
 chrominance bytes 176 to 183 of its line and bytes 180 to 183 are padding that the block
 writes as zero.
 
+Metal fill and density
+----------------------
+
+The delivered GDS carries no metal fill. The block's DRC runs leave out the density rules
+(sign-off runs of b7e0dc8 and 773bf63), and density is left to the chip-level fill. You must
+therefore fill the block's area with the rest of the chip and check density at the top level.
+
 Hand-off views
 --------------
 
@@ -346,9 +353,11 @@ Open items
   exceed the SRAM's slew limit at the slow corner (0.90 and 0.70 ns against 0.595 ns), and the
   first also at the typical corner (0.506 ns against 0.476 ns). No other pin exceeds a slew or
   capacitance limit, and every register clock pin is within 150 ps of slew.
-- The project's own clock report (``make clock-report`` on the clock tree of b7e0dc8) finds
-  ``clk`` skew at 0.376 ns (slow) and 0.273 ns (fast) against limits of 0.30 and 0.20 ns. The
-  ``axi_clk`` skew and its offset from ``clk`` are within their limits.
+- The project's own clock report, which at b7e0dc8 read the clock tree database on its wire
+  estimate, found ``clk`` skew at 0.376 ns (slow) and 0.273 ns (fast) against limits of 0.30
+  and 0.20 ns. The ``axi_clk`` skew and its offset from ``clk`` were within their limits. The
+  report now judges the finished database with the flow's extraction of each corner, and this
+  note has no figure from it yet.
 - The models carry no on-chip variation and no slew dependence at the inputs.
 - The kit's extraction rules have one process model, so the slow corner is timed with nominal
   wires rather than the worst case.
@@ -356,5 +365,4 @@ Open items
 - ``scan_out[7]`` is driven by an ``axi_clk`` flop at the end of chain 7, while the ``func``
   constraints time every scan output on ``clk``. The models give its arc against ``axi_clk``,
   and the views check waives the difference. The pin carries no function in ``func`` mode.
-- The GDS has no metal fill, so the chip's fill must cover the block.
 - There is no typical-corner model, and power has been computed at the typical corner only.
