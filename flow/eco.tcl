@@ -138,6 +138,28 @@ foreach check [slow_electrical_checks -violators] {
   dict set missed [get_full_name $net] $net
 }
 
+# Add the slow drivers of failing paths
+# Some cells come in one size only (nor3_1, nand3_1, nand4_1, and4_1). In the table's read mux they
+# drive 60 to 80 fF across its fence with up to 1.4 ns of slew, under the library's limit, and setup
+# repair left them: on the routed database of cb3c32e one nor3_1 took 1.13 ns of the allocator's
+# chase. Each driver on a failing path whose extracted slew passes 0.5 ns at the slow corner is
+# sized up or buffered like the nets above.
+set slow_slew 0.5
+set slow_drivers 0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max 0.0] {
+  foreach pin [[$path path] pins] {
+    if {[string match */CLK [get_full_name $pin]]} break
+    if {![$pin is_driver] || [$pin is_top_level_port] || [get_property $pin slew_max] <= $slow_slew} continue
+    set net [get_nets -of_objects $pin]
+    if {![dict exists $missed [get_full_name $net]]} {
+      dict set missed [get_full_name $net] $net
+      incr slow_drivers
+    }
+  }
+}
+progress "$slow_drivers slow drivers on failing paths added to the mending"
+
 # Size each driver up, or buffer it
 set drive_margin 0.20
 set strongest_buffer [lindex [stronger_cells [lindex [get_lib_cells */sg13g2_buf_1] 0]] end]
@@ -301,7 +323,7 @@ set lines {}
 foreach before [concat $func_before $shift_before] after [concat $func_after $shift_after] {
   lappend lines [format "%-32s %10s %10s" [lindex $before 0] [lindex $before 1] [lindex $after 1]]
 }
-lappend lines "electrical_nets_sized $electrical_sized" \
+lappend lines "slow_drivers_mended $slow_drivers" "electrical_nets_sized $electrical_sized" \
   "electrical_nets_buffered $electrical_buffered" "cells_added $added" "cells_resized $resized" \
   "cells_removed $removed" "nets_rerouted $changed" "router_violations $markers" \
   "antenna_violations $violations" "antenna_rounds $rounds" \
