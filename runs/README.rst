@@ -208,6 +208,46 @@ run is in the file named in the last column.
      - 87,731
      - not read
      - fifth_pass.rst
+   * - sixth pass, repeat of the held write-back (cb3c32e), ``make signoff``
+     - sign-off, every item
+     - -1.06 (sign-off, extracted)
+     - -31.4
+     - +0.051 (fast, extracted)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 87,702
+     - 1,708,698
+     - sixth_pass.rst
+   * - allocator fenced with the table (trial on cb3c32e, not kept)
+     - placement repair
+     - -1.23
+     - -107.8
+     - -0.210 (fast, ideal clocks)
+     - not run
+     - not run
+     - 83,223
+     - 1,591,387
+     - sixth_pass.rst
+   * - logic restructured for delay in synthesis (5359828, reverted)
+     - detailed placement, first round
+     - -2.53
+     - -285.7
+     - -0.217 (fast, ideal clocks, repair)
+     - not run
+     - not run
+     - 76,697 synthesized
+     - not read
+     - sixth_pass.rst
+   * - seventh pass, clock wires fitted and slow drivers mended (ae41950, bc02b05), ``make signoff``
+     - sign-off, every item, release 1.1
+     - -0.53 (sign-off, extracted)
+     - -13.3
+     - +0.051 (fast, extracted)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 87,685
+     - 1,707,245
+     - seventh_pass.rst
    * - slew and load mending in the routed ECO, on the b7e0dc8 routed database (392ebe9)
      - routed ECO database
      - -0.98 (ECO's extraction)
