@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 of ``dvdec`` is the commit after bc02b05 that writes that pass's figures to
-``runs/signoff.csv``, made from the routed database of the
+Release 1.1 of ``dvdec`` is commit 68948aa, which writes the seventh pass's figures to
+``runs/signoff.csv``. It is made from the routed database of the
 seventh pass (``runs/seventh_pass.rst``). The block is **not signed off**: setup at the slow
 corner and the project's clock report are open, and the release bars fail on the first.
 Release 1.1 replaces release 1.0 (773bf63) as the best routed database.
@@ -16,8 +16,10 @@ How it was made
    ran at bc02b05. The build took 7,321 seconds and the whole run 11,043.
 2. ``make release SIGNOFF_JOBS=6`` in the same clone at bc02b05, beside the recorded run, once
    the views were written.
-3. The ``runs/signoff.csv`` that step 1 wrote was committed with this record and the documents.
-   That commit changes no input of any stage.
+3. The ``runs/signoff.csv`` that step 1 wrote was committed with this record and the documents
+   as 68948aa, which changes no input of any stage: ``make gds`` at 68948aa reported all 12
+   stages up to date on the same build folder.
+4. ``make release SIGNOFF_JOBS=12`` at 68948aa on the same build folder (809 s).
 
 Verdicts
 --------
@@ -40,12 +42,16 @@ Verdicts
      - about 2,100
      - ``SIGNOFF FAIL dvdec (not signed off): 28 passed; failed: slack, record; not applicable:
        frozen, rebuilt, levels, faults``
+   * - ``make release`` at 68948aa
+     - 809
+     - ``SIGNOFF FAIL dvdec (not signed off): 29 passed; failed: slack; not applicable: frozen,
+       rebuilt, levels, faults``
 
 Under the release bars an open item fails, so ``slack`` fails there although it stands in
 ``signoff/pending``. ``record`` failed because ``runs/signoff.csv`` at bc02b05 still held
 release 1.0's figures (setup -0.979 ns recorded against -0.535 ns). The recorded run's DRC ran
 the kit's main deck and its extra rules for a release of over 10,000 cells in 45 minutes with
-no marker, and the release run the main deck alone in 16 minutes, also with no marker.
+no marker, and each release run the main deck alone in 13 to 16 minutes, also with no marker.
 Neither checked density, and the GDS carries no fill (``doc/integration.rst``).
 
 Figures
@@ -55,7 +61,7 @@ Figures
    :header-rows: 1
    :widths: 45 30 25
 
-   * - Figure (``make release`` at bc02b05)
+   * - Figure (``make release`` at 68948aa)
      - Release 1.1
      - Release 1.0
    * - Setup WNS, slow corner, ``func``
