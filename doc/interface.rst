@@ -126,9 +126,12 @@ increased by 1, 2, 3 and 4.
    * - A complete, well-framed segment
      - Decoded and written out. SEGMENTS increments when its last word leaves ``fs_``.
    * - The first word after a segment's ``in_last`` is not a valid start
-     - One ID error. Words are dropped up to and including the next ``in_last``.
+     - One ID error. Words are dropped up to and including the next ``in_last``. When that word
+       itself carries ``in_last``, only it is dropped and the next word must be a start.
    * - ID mismatch at word 20, 40, 60 or 80
-     - One ID error. Words are dropped up to and including the next ``in_last``.
+     - One ID error, not a framing error, even on a word that carries ``in_last``. Words are
+       dropped up to and including the next ``in_last``. When the mismatched word carries
+       ``in_last``, the next word must be a start.
    * - ``in_last`` before word 99
      - One framing error. The next word is taken as a new segment's word 0.
    * - Word 99 without ``in_last``
@@ -145,13 +148,15 @@ receiving and then takes no new segment. Up to two words of the next segment can
 the input skid buffer before ``in_ready`` falls. They are kept and the segment starts when
 enable returns to 1.
 
-The stream's format is FORMAT[``in_stream``] at the segment's first word. A FORMAT write that
+The stream's format is FORMAT[``in_stream``] as read when the segment writer takes the
+segment's first word. That can be later than the word's transfer at ``in_``, while the word waits
+in the input buffer (CONTROL.enable 0, or no free buffer half). A FORMAT write that
 lands in the middle of a segment applies from that stream's next segment.
 
 Frame store output
 ------------------
 
-Each segment gives 240 words, or 256 words when it carries a 525/60 right-edge macroblock. The
+Segments leave ``fs_`` in the order in which they arrived. Each segment gives 240 words, or 256 words when it carries a 525/60 right-edge macroblock. The
 words come in tile order: macroblocks 0 to 4 of the segment, blocks Y0, Y1, Y2, Y3, Cr, Cb, rows
 0 to 7. In a right-edge macroblock each chrominance row comes as two words, the left four
 pixels in its normal place and the right four pixels after word 239 (rows of Cr, then Cb), each
@@ -190,7 +195,8 @@ rises the held word and that next word leave in consecutive cycles.
 Registers
 ---------
 
-Byte addresses, 32-bit registers. Unlisted addresses read 0 and ignore writes, with an OKAY
+Byte addresses, 32-bit registers. Address bits 1:0 are ignored, so an unaligned address
+reaches the register of its word. Unlisted addresses read 0 and ignore writes, with an OKAY
 response. Bytes whose ``wstrb`` bit is 0 keep their value.
 
 .. list-table::
@@ -222,7 +228,9 @@ response. Bytes whose ``wstrb`` bit is 0 keep their value.
      - INT_STATUS
      - W1C
      - 0
-     - [0] segment done, [1] framing error, [2] ID error, [3] codeword error.
+     - [0] segment done, [1] framing error, [2] ID error, [3] codeword error. Each bit sets in
+       the cycle in which its counter counts (done with SEGMENTS, framing error with
+       FRAMING_ERRORS, ID error with ID_ERRORS, codeword error with CODEWORD_ERRORS).
    * - 0x010
      - INT_ENABLE
      - RW

@@ -65,7 +65,7 @@ Segment writer
 The writer stores the 100 words of a segment at word addresses 0 to 99 of its buffer half, so
 every block area has a fixed bit address. DIF block k starts at bit 640k. Its byte 3 holds
 STA and QNO, bytes 4 to 59 the four luminance blocks (14 bytes each) and bytes 60 to 79 Cr and
-Cb (10 bytes each). Each DCT block starts with DC (9 bits, two's complement), the DCT mode
+Cb (10 bytes each). STA (byte 3, bits 7 to 4) is not used. Each DCT block starts with DC (9 bits, two's complement), the DCT mode
 (0 = 8-8, 1 = 2-4-8) and the class (2 bits), followed by its AC area of 100 bits (luminance) or
 68 bits (chrominance). While the words pass, the writer keeps each macroblock's QNO and each
 block's DC, mode and class in a header bank that belongs to the buffer half.
@@ -74,7 +74,8 @@ The writer has four states. After ``rst_n`` it hunts (SYNC): every word is check
 possible segment start, and others are dropped without counting. An ``in_last`` among them
 moves it to IDLE, where the next word must be a start. A start moves it to RECV. Any other word
 in IDLE counts an ID error and moves it to DISCARD, which drops words up to and including the
-next ``in_last``. In RECV, an ID mismatch at word 20, 40, 60 or 80 counts an ID error, an
+next ``in_last``. A word in IDLE that is no start but carries ``in_last`` counts its ID error and
+ends its own drop, so the writer stays in IDLE and the next word must be a start. In RECV, an ID mismatch at word 20, 40, 60 or 80 counts an ID error, an
 ``in_last`` before word 99 and a word 99 without ``in_last`` count framing errors. The error
 word ends the segment when it carries ``in_last`` (back to IDLE), else the writer discards
 through the next ``in_last``. A dropped segment's half is reused for the next segment.
@@ -106,10 +107,12 @@ Codewords are laid out in the standard's three passes:
 Codeword errors
 ~~~~~~~~~~~~~~~
 
-An invalid bit pattern and a position past 63 are codeword errors. The block ends at the first
-bit of the offending codeword with an error end, and no coefficient is stored for that
-codeword. The area that the block was reading, its own or a donor's, gives no more spare bits,
-so later blocks take theirs from the next donor. A block that is still unfinished after pass 3
+An invalid bit pattern and a position past 63 are codeword errors. An escape is judged only
+once all its bits are read (13 bits for a run escape, 16 with the sign for an amplitude escape),
+so an invalid escape cut by its area's end is kept as the split codeword like any other. The
+block ends at the first bit of the offending codeword with an error end, and no coefficient is
+stored for that codeword. The area holding the offending codeword's last bit, the block's own
+or a donor's, gives no more spare bits, so later blocks take theirs from the next donor. A block that is still unfinished after pass 3
 also ends in error. Each block that ends in error counts one codeword error, and the segment is
 decoded and written out with the coefficients stored so far.
 
