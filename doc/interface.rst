@@ -156,11 +156,11 @@ lands in the middle of a segment applies from that stream's next segment.
 Frame store output
 ------------------
 
-Segments leave ``fs_`` in the order in which they arrived. Each segment gives 240 words, or 256 words when it carries a 525/60 right-edge macroblock. The
-words come in tile order: macroblocks 0 to 4 of the segment, blocks Y0, Y1, Y2, Y3, Cr, Cb, rows
-0 to 7. In a right-edge macroblock each chrominance row comes as two words, the left four
-pixels in its normal place and the right four pixels after word 239 (rows of Cr, then Cb), each
-with bytes 4 to 7 set to 0.
+Segments leave ``fs_`` in the order in which they arrived. Each segment gives 240 words, or 256
+words when it carries a 525/60 right-edge macroblock. The words come in tile order: macroblocks
+0 to 4 of the segment, blocks Y0, Y1, Y2, Y3, Cr, Cb, rows 0 to 7. In a right-edge macroblock
+each chrominance row comes as two words, the left four pixels in its normal place and the right
+four pixels after word 239 (rows of Cr, then Cb), each with bytes 4 to 7 set to 0.
 
 .. list-table:: Frame store layout (per stream)
    :header-rows: 1
