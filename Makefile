@@ -7,7 +7,7 @@ CONFIG := signoff/dvdec.toml
 CASES := workload spill spill_chain errors rst_tail right_edge format_change modes
 
 .PHONY: all cases model-check lint bench unit ci ci-signoff ci-flow floorplan-check-place early signoff signoff-run \
-  floorplan-check-final scan-shift-final clean reset-check reset-check-netlist scan-shift scan-shift-cut flow-bad \
+  floorplan-check-final scan-shift-final clean reset-check reset-check-netlist scan-shift scan-shift-cut flow-bad eco-rounds-bad \
   unit-size flop-report release
 
 all: dplace
@@ -56,7 +56,7 @@ ci-flow: floorplan-check-place scan-shift
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff-early
 
-ci: model-check unit ci-signoff ci-flow early
+ci: model-check unit eco-rounds-bad ci-signoff ci-flow early
 
 # Whole sign-off from a clean checkout, with the project's own checks
 # Every item runs even when an earlier one failed. The checks get the built stages as made (-o),
@@ -147,3 +147,6 @@ flop-report: synth
 # Floorplan, power grid and placement stages on spoiled constraints, macros and supplies
 flow-bad: place
 	tests/cases/flow_bad.sh $(FLOW_BUILD)
+
+eco-rounds-bad:
+	tests/cases/eco_rounds_bad.sh build/eco_rounds_bad

@@ -20,9 +20,10 @@ groute: cts
 droute: groute
 	$(call flow_stage,droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/groute.odb,$(OPENROAD) -exit flow/droute.tcl,$(FLOW_BUILD)/droute.odb)
 
-# Repair slew, load, setup and hold on the extracted wires, and route the changed nets again
+# Repair slew, load, setup and hold on the extracted wires, and route the changed nets again, in
+# rounds that are kept only when they improve on their input
 eco: droute
-	$(call flow_stage,eco,flow/eco.tcl flow/extract.tcl flow/time_mode.tcl flow/backend.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/droute.odb,$(OPENROAD) -exit flow/eco.tcl,$(FLOW_BUILD)/eco.odb)
+	$(call flow_stage,eco,flow/eco_rounds.py flow/eco.tcl flow/extract.tcl flow/time_mode.tcl flow/backend.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/droute.odb,OPENROAD=$(OPENROAD) $(PYTHON) flow/eco_rounds.py,$(FLOW_BUILD)/eco.odb)
 
 finish: eco
 	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco.odb,$(OPENROAD) -exit flow/finish.tcl,$(FLOW_BUILD)/final.odb)

@@ -6,19 +6,24 @@ proc progress {text} {
   puts [format "ECO: %s (%.1f min)" $text [expr {([clock seconds] - $::start) / 60.0}]]
 }
 
-# Extract the routed database and time its shift mode apart
-extract_apart $build_dir/droute.odb $build_dir/eco_before
-set shift_before [time_mode_apart shift $build_dir/droute.odb $build_dir/eco_before]
+# Take the routed database, or an earlier round's, and name this round's files
+set input_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/droute.odb"}]
+set eco [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+progress "round $eco from $input_db"
+
+# Extract the input database and time its shift mode apart
+extract_apart $input_db $build_dir/${eco}_before
+set shift_before [time_mode_apart shift $input_db $build_dir/${eco}_before]
 progress "extracted and timed in shift mode"
 
 # Open it with the extracted wires, read again after the constraints
-open_design $build_dir/droute.odb
+open_design $input_db
 set_thread_count [expr {[info exists ::env(STAGE_THREADS)] ? $::env(STAGE_THREADS) : 4}]
 set ::clock_tree_built 1
-read_extracted $build_dir/eco_before
+read_extracted $build_dir/${eco}_before
 read_constraints $func_sdc
 set_wires
-read_extracted $build_dir/eco_before
+read_extracted $build_dir/${eco}_before
 time_like_signoff
 set block [ord::get_db_block]
 
@@ -33,7 +38,7 @@ proc func_figures {report} {
     [list func_slew_violators $slew] \
     [list func_capacitance_violators $capacitance]]
 }
-set func_before [func_figures $build_dir/eco_before_drv]
+set func_before [func_figures $build_dir/${eco}_before_drv]
 foreach figure [concat $func_before $shift_before] {
   puts "ECO before: [join $figure { }]"
 }
@@ -202,7 +207,7 @@ dict for {name net} $missed {
 if {$electrical_buffered} {
   sta::delays_invalid
 }
-set file [open $build_dir/eco_electrical.rpt w]
+set file [open $build_dir/${eco}_electrical.rpt w]
 puts $file [join $mends \n]
 close $file
 progress "[dict size $missed] nets over their slew or load limits, $electrical_sized sized,\
@@ -271,24 +276,24 @@ foreach net [$block getNets] {
   }
 }
 progress "$changed nets changed, $unwired of them lose their wires"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/${eco}_congestion.rpt
 
 # Route the changed nets, and repair antennas that they bring
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 4}]
 set route_start [clock seconds]
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
-set violations [check_antennas -report_file $build_dir/eco_antennas.rpt]
+detailed_route -output_drc $build_dir/${eco}_drc.rpt -verbose 1
+set violations [check_antennas -report_file $build_dir/${eco}_antennas.rpt]
 set rounds 0
 while {$violations && $rounds < 2} {
   repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/${eco}_drc.rpt -verbose 1
   incr rounds
-  set violations [check_antennas -report_file $build_dir/eco_antennas.rpt]
+  set violations [check_antennas -report_file $build_dir/${eco}_antennas.rpt]
 }
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 set markers 0
-if {[file exists $build_dir/eco_drc.rpt]} {
-  set text [read [set file [open $build_dir/eco_drc.rpt]]]
+if {[file exists $build_dir/${eco}_drc.rpt]} {
+  set text [read [set file [open $build_dir/${eco}_drc.rpt]]]
   close $file
   set markers [regexp -all -line {^\s*violation type} $text]
 }
@@ -302,23 +307,23 @@ global_connect
 
 # Write the database ahead of its extraction
 if {$markers} {
-  write_db $build_dir/eco_failed.odb
-  error "$markers router violations left, see $build_dir/eco_drc.rpt and $build_dir/eco_failed.odb"
+  write_db $build_dir/${eco}_failed.odb
+  error "$markers router violations left, see $build_dir/${eco}_drc.rpt and $build_dir/${eco}_failed.odb"
 }
-write_db $build_dir/eco.odb
+write_db $build_dir/$eco.odb
 
 # Extract and time the patched wires
-extract_apart $build_dir/eco.odb $build_dir/eco_after
-read_extracted $build_dir/eco_after
+extract_apart $build_dir/$eco.odb $build_dir/${eco}_after
+read_extracted $build_dir/${eco}_after
 read_constraints $func_sdc
-read_extracted $build_dir/eco_after
-set func_after [func_figures $build_dir/eco_after_drv]
-set shift_after [time_mode_apart shift $build_dir/eco.odb $build_dir/eco_after]
-report_checks -path_delay max -corner slow -group_path_count 5 > $build_dir/eco_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 > $build_dir/eco_hold.rpt
+read_extracted $build_dir/${eco}_after
+set func_after [func_figures $build_dir/${eco}_after_drv]
+set shift_after [time_mode_apart shift $build_dir/$eco.odb $build_dir/${eco}_after]
+report_checks -path_delay max -corner slow -group_path_count 5 > $build_dir/${eco}_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $build_dir/${eco}_hold.rpt
 
 # Print the figures before and after
-report_stage eco
+report_stage $eco
 set lines {}
 foreach before [concat $func_before $shift_before] after [concat $func_after $shift_after] {
   lappend lines [format "%-32s %10s %10s" [lindex $before 0] [lindex $before 1] [lindex $after 1]]
@@ -329,4 +334,4 @@ lappend lines "slow_drivers_mended $slow_drivers" "electrical_nets_sized $electr
   "antenna_violations $violations" "antenna_rounds $rounds" \
   [format "route_minutes %.1f" $route_minutes] \
   [format "run_minutes %.1f" [expr {([clock seconds] - $start) / 60.0}]]
-report_figures eco $lines
+report_figures $eco $lines
