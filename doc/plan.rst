@@ -132,6 +132,13 @@ writes the count that it worked out. A write is seen at every read port in the n
 (donor, bit pointer, length, event cursor), and the lane fetches the fragments' bits into its
 window in stream order. Bits fetched but unused when a job ends go back to their donors.
 
+The lane counts a job's stream positions (head, fetch, fragment ends) in 10 bits, which wrap
+at 1,024, and a pass-3 job can read more bits than that. Each fragment keeps a base, its
+buffer address less its stream end, and a read address is the base plus the fetch position.
+While a fragment that straddles the wrap is read before the wrap, its fetch position lies
+above its end, and 1,024 is subtracted from the address. Every other use of the positions is
+a difference of less than 512 bits, so a job of any length reads its bits in order.
+
 The block-state table holds, for each of the 30 blocks, the spare-bit count, the coefficient
 index, the split codeword with its length, the event cursor and the pass state, 52 bits in
 all. The bit pointer is not stored, because it equals the area's end less the spare-bit count.

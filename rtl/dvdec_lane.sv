@@ -247,6 +247,7 @@ module dvdec_lane (
   // Find the tag under the head bit and under the fetch position
   logic [TAGS-1:0][9:0] head_distance;
   logic [TAGS-1:0][9:0] fetch_distance;
+  logic [TAGS-1:0]      fetch_wrapped;
   logic [TAGS-1:0]      tag_consumed;
   logic [TAGS-1:0]      tag_unfetched;
   logic                 head_found;
@@ -270,7 +271,7 @@ module dvdec_lane (
     tag_count = 3'd0;
     for (int i = 0; i < TAGS; i++) begin
       head_distance[i] = tag_end[i] - head;
-      fetch_distance[i] = tag_end[i] - fetch;
+      {fetch_wrapped[i], fetch_distance[i]} = {1'b0, tag_end[i]} - {1'b0, fetch};
       tag_consumed[i] = tag_valid[i] && (head_distance[i][9] || head_distance[i] == 10'd0);
       tag_unfetched[i] = tag_valid[i] && !fetch_distance[i][9] && fetch_distance[i] != 10'd0;
       if (tag_valid[i]) begin
@@ -492,9 +493,14 @@ module dvdec_lane (
   assign fetch_limit = spill ? 7'd48 : 7'd64;
   assign fetch_room = {4'd0, fetch_limit} - {1'b0, ahead};
 
+  // Form the read address from the tag's base
+  // A base is taken against the tag's stream end after the wrap at 1,024, so a
+  // fragment that straddles the wrap would read its first bits 1,024 bits
+  // (32 words) too far on. Subtract 1,024 while the fetch position lies above
+  // the end, which the tag search's borrow tells, so only the word bits change.
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      tag_address[i] = tag_base[i] + {2'b00, fetch};
+      tag_address[i] = tag_base[i] + {{2{fetch_wrapped[i]}}, fetch};
       tag_word_left[i] = 6'd32 - {1'b0, tag_address[i][4:0]};
       tag_read_count[i] = (fetch_distance[i] < {4'd0, tag_word_left[i]}) ? fetch_distance[i][5:0] : tag_word_left[i];
       tag_fits[i] = !fetch_room[10] && ((fetch_distance[i] <= fetch_room[9:0]) ||
