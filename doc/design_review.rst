@@ -195,8 +195,9 @@ run that covers it. Where a cover has not run yet, the README's results table an
        is not described.
      - Moderate
      - The plan (stage 2) says that with no region under the head the cursor write takes the
-       last region written, the tail, with its next free slot, and that a pass-2 job running
-       out with no split codeword writes only the user's entry and the tail's cursor.
+       last donor in which the lane started a codeword, else the tail, with its next free slot,
+       and that a pass-2 job running out with no split codeword writes only the user's entry
+       and the tail's cursor.
      - Unit cases ``exact_end`` (EOB on the macroblock's last spare bit) and ``exact_keep``
        (a coefficient there, EOB in pass 3) in ``make unit`` (``stage2_l5_exact_end``,
        ``_hold3``, ``_stall``): the cursor write with no region under the head takes region 2

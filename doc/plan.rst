@@ -200,11 +200,19 @@ included. A stall of the event writer holds the lane's next event, and with it t
 never makes a count short. A lane ends a job only once its event register is empty, and stage 2
 ends a segment only once the writer has drained.
 
-When a job's bits run out exactly at a codeword's end, no region is under the head. The cursor
-write after the returns then takes the last region written, the tail, with its next free slot,
-and no other entry's cursor changes. A pass-2 job that runs out so, with no split codeword
-left, writes only its user's entry and the tail's cursor, and pass 3 continues the block from
-the tail.
+Every region whose cursor a job has advanced must have its cursor in the table before another
+job can be granted bits from it. The allocator hands out a donor's bits in block order and
+moves on only once the donor is drained, and split and tail regions are drained before the job
+starts, so at the end of a job at most one such region can still hold spare bits. The cursor
+write after the returns takes that region with its next free slot. It is the region under the
+head, or, when the job's bits run out exactly at a codeword's end and no region is under the
+head, the last donor in which the lane started a codeword. The lane keeps that donor's cursor
+(the head region and cursor) apart from the tail, because a later user of the same job can end
+with an EOB that starts in its own split codeword, so the tail moves to the user's region
+while the donor keeps spare bits. With no donor written since the job started, or since its
+last codeword error, the write takes the tail. A pass-2 job that runs out with no split
+codeword left writes only its user's entry and the tail's cursor, and pass 3 continues the
+block from the tail.
 
 ``rst_n`` clears stage 2 at once in any cycle, in mid-segment and inside a write state alike.
 Every lane goes back to IDLE with no write-back formed or offered, the event registers and the

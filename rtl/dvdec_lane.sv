@@ -723,13 +723,15 @@ module dvdec_lane (
         store_cursor = 1'b1;
         store_cursor_value = held_cursor;
       end
-      // Write back the region under the head, or else the last region
-      // written, whose area can still hold spare bits for pass 3.
+      // Write back the region that can still give spare bits to a later job:
+      // the region under the head, or with none under it the last donor
+      // written, else the tail. Every other region the job wrote is drained,
+      // because the allocator gives a donor's bits in block order.
       CURSOR_WRITE: begin
         store_valid = 1'b1;
-        store_index = held_found ? held_region : tail_region;
+        store_index = held_found ? held_region : head_known ? head_region : tail_region;
         store_cursor = 1'b1;
-        store_cursor_value = held_found ? held_cursor : tail_cursor;
+        store_cursor_value = held_found ? held_cursor : head_known ? head_cursor : tail_cursor;
       end
       default: begin
         store_valid = 1'b0;
@@ -958,6 +960,10 @@ module dvdec_lane (
   held_write: assert property (@(posedge clk) disable iff (!rst_n)
     (state == KEEP_SPLIT || state == CURSOR_WRITE) && !store_loaded |->
       held_found == head_found && (!head_found || (held_region == region && held_cursor == region_cursor)));
+
+  // Check that the last donor's cursor agrees with the tail's where they meet
+  headless_cursor: assert property (@(posedge clk) disable iff (!rst_n)
+    state == CURSOR_WRITE && head_known && head_region == tail_region |-> head_cursor == tail_cursor);
 
   // Check the pop copies
   pop_copies: assert property (@(posedge clk) disable iff (!rst_n)
