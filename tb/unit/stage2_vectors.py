@@ -174,9 +174,48 @@ def exact_end_segments():
     return segments
 
 
+def pass3_wrap_segments():
+    # Pass 3 on one lane past the wrap of the lane's 10-bit stream positions. In pass3_wrap
+    # macroblocks 0 to 2 hold only EOBs and blocks 18 to 29 overrun their areas by 104 or 105
+    # bits of 4-bit codes, so pass 3 reads about 1,250 bits. In pass3_longest macroblocks 0 to 3
+    # hold only EOBs (2,048 spare bits) and macroblock 4 overruns by 2,016 bits of 16-bit
+    # amplitude escapes, close to the longest pass 3 without codeword errors.
+    code4 = dv_encoder.ENCODE[(0, 2)] + "0"
+    escape = dv_tables.AMPLITUDE_ESCAPE_PREFIX + format(100, "08b") + "1"
+    blocks = [dv_tables.EOB_CODE] * dv_tables.SEGMENT_BLOCKS
+    for block in range(18, dv_tables.SEGMENT_BLOCKS):
+        blocks[block] = code4 * (50 if block % 6 < 4 else 42) + dv_tables.EOB_CODE
+    segments = [("pass3_wrap", dv_encoder.directed_segment(4, 5, blocks))]
+    blocks = [dv_tables.EOB_CODE] * dv_tables.SEGMENT_BLOCKS
+    for block in range(24, dv_tables.SEGMENT_BLOCKS):
+        blocks[block] = escape * (27 if block % 6 < 4 else 25) + dv_tables.EOB_CODE
+    segments.append(("pass3_longest", dv_encoder.directed_segment(5, 8, blocks)))
+    return segments
+
+
+def donor_cursor_segment():
+    # A 625/50 segment in which, with six lanes, macroblock 1's pass-2 job writes three events
+    # into donor block 7 for user 10 and ends after user 11's EOB, whose first bit lies in its own
+    # area and whose last bits are the last bits fetched. No region is then under the head, and
+    # block 7 keeps 57 spare bits for pass 3.
+    words = """
+        98a70a4e a96fcefd 727e4bed 2df61fc5 fcacd4de e7bfee35 6e5fde35 3efbf59f 6b6da58f d93ed3f1
+        fe9feaf8 5f78e0be cfe67e9f d3fb3fd3 b2fddfa8 f23faae5 dff746fa ffe7b35f b063e3fb bf7cf4ee
+        98af0bab 137fdcfd ef9f6b73 3ebd9d23 f23e1746 ebf78fac 6d0d9376 3e330000 372fbdfd 5f81c0ff
+        abe59fae afd346ff cea7dcfe dcbea7cb fee36000 d65e1717 fd77f1ff 76fece14 dffbd7fb 7fb1ff7c
+        8da80c38 974ea7d2 fe4bec7f 8efb043d afa6ee7e c7dd7ddf d5ff7ff4 7a2dfcd2 842f2f91 f6af5fe8
+        b2b697c4 fb073ecf bc773b5e dfb1daed 7d27fdb6 651fcc7a 6dfbae6f d8bf2d36 0fd0f3a1 bac00000
+        9fa60d4d 3ccfc9f7 be8fe9db 4bdcfb66 cf2d4fff f44fcb7c ffb77ddb ed3ddf81 899fedea 9fc9fbbf
+        1f9fff11 eafd107f b9f73efd c5d1fa0f a76ad5db 442f5beb dbdefee0 fb6e54ee 547ef9e1 6a377e77
+        91ae0ed6 a5e8fabe 6359a3a1 e8000124 92018e8f c5fc6f7d 892082c0 00000000 20fea646 00000000
+        00000000 0000c28f 57ee7e23 00000000 00000000 69e87dfb e7fd8980 0000c153 cacbb313 e9fc3d7f
+    """
+    return [("donor_cursor", [int(word, 16) for word in words.split()])]
+
+
 def directed_segments():
     return (three_finish_segment() + pass3_cursor_segment() + pass3_segment() + donor_error_segment() +
-            keep_split_segment() + exact_end_segments())
+            keep_split_segment() + exact_end_segments() + pass3_wrap_segments() + donor_cursor_segment())
 
 
 def main():
