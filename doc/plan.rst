@@ -135,6 +135,13 @@ writes the count that it worked out. A write is seen at every read port in the n
 (donor, bit pointer, length, event cursor), and the lane fetches the fragments' bits into its
 window in stream order. Bits fetched but unused when a job ends go back to their donors.
 
+The lane counts a job's stream positions (head, fetch, fragment ends) in 10 bits, which wrap
+at 1,024, and a pass-3 job can read more bits than that. Each fragment keeps a base, its
+buffer address less its stream end, and a read address is the base plus the fetch position.
+While a fragment that straddles the wrap is read before the wrap, its fetch position lies
+above its end, and 1,024 is subtracted from the address. Every other use of the positions is
+a difference of less than 512 bits, so a job of any length reads its bits in order.
+
 The block-state table holds, for each of the 30 blocks, the spare-bit count, the coefficient
 index, the split codeword with its length, the event cursor and the pass state, 52 bits in
 all. The bit pointer is not stored, because it equals the area's end less the spare-bit count.
@@ -196,11 +203,19 @@ included. A stall of the event writer holds the lane's next event, and with it t
 never makes a count short. A lane ends a job only once its event register is empty, and stage 2
 ends a segment only once the writer has drained.
 
-When a job's bits run out exactly at a codeword's end, no region is under the head. The cursor
-write after the returns then takes the last region written, the tail, with its next free slot,
-and no other entry's cursor changes. A pass-2 job that runs out so, with no split codeword
-left, writes only its user's entry and the tail's cursor, and pass 3 continues the block from
-the tail.
+Every region whose cursor a job has advanced must have its cursor in the table before another
+job can be granted bits from it. The allocator hands out a donor's bits in block order and
+moves on only once the donor is drained, and split and tail regions are drained before the job
+starts, so at the end of a job at most one such region can still hold spare bits. The cursor
+write after the returns takes that region with its next free slot. It is the region under the
+head, or, when the job's bits run out exactly at a codeword's end and no region is under the
+head, the last donor in which the lane started a codeword. The lane keeps that donor's cursor
+(the head region and cursor) apart from the tail, because a later user of the same job can end
+with an EOB that starts in its own split codeword, so the tail moves to the user's region
+while the donor keeps spare bits. With no donor written since the job started, or since its
+last codeword error, the write takes the tail. A pass-2 job that runs out with no split
+codeword left writes only its user's entry and the tail's cursor, and pass 3 continues the
+block from the tail.
 
 ``rst_n`` clears stage 2 at once in any cycle, in mid-segment and inside a write state alike.
 Every lane goes back to IDLE with no write-back formed or offered, the event registers and the

@@ -247,6 +247,7 @@ module dvdec_lane (
   // Find the tag under the head bit and under the fetch position
   logic [TAGS-1:0][9:0] head_distance;
   logic [TAGS-1:0][9:0] fetch_distance;
+  logic [TAGS-1:0]      fetch_wrapped;
   logic [TAGS-1:0]      tag_consumed;
   logic [TAGS-1:0]      tag_unfetched;
   logic                 head_found;
@@ -270,7 +271,7 @@ module dvdec_lane (
     tag_count = 3'd0;
     for (int i = 0; i < TAGS; i++) begin
       head_distance[i] = tag_end[i] - head;
-      fetch_distance[i] = tag_end[i] - fetch;
+      {fetch_wrapped[i], fetch_distance[i]} = {1'b0, tag_end[i]} - {1'b0, fetch};
       tag_consumed[i] = tag_valid[i] && (head_distance[i][9] || head_distance[i] == 10'd0);
       tag_unfetched[i] = tag_valid[i] && !fetch_distance[i][9] && fetch_distance[i] != 10'd0;
       if (tag_valid[i]) begin
@@ -492,9 +493,14 @@ module dvdec_lane (
   assign fetch_limit = spill ? 7'd48 : 7'd64;
   assign fetch_room = {4'd0, fetch_limit} - {1'b0, ahead};
 
+  // Form the read address from the tag's base
+  // A base is taken against the tag's stream end after the wrap at 1,024, so a
+  // fragment that straddles the wrap would read its first bits 1,024 bits
+  // (32 words) too far on. Subtract 1,024 while the fetch position lies above
+  // the end, which the tag search's borrow tells, so only the word bits change.
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      tag_address[i] = tag_base[i] + {2'b00, fetch};
+      tag_address[i] = tag_base[i] + {{2{fetch_wrapped[i]}}, fetch};
       tag_word_left[i] = 6'd32 - {1'b0, tag_address[i][4:0]};
       tag_read_count[i] = (fetch_distance[i] < {4'd0, tag_word_left[i]}) ? fetch_distance[i][5:0] : tag_word_left[i];
       tag_fits[i] = !fetch_room[10] && ((fetch_distance[i] <= fetch_room[9:0]) ||
@@ -717,13 +723,15 @@ module dvdec_lane (
         store_cursor = 1'b1;
         store_cursor_value = held_cursor;
       end
-      // Write back the region under the head, or else the last region
-      // written, whose area can still hold spare bits for pass 3.
+      // Write back the region that can still give spare bits to a later job:
+      // the region under the head, or with none under it the last donor
+      // written, else the tail. Every other region the job wrote is drained,
+      // because the allocator gives a donor's bits in block order.
       CURSOR_WRITE: begin
         store_valid = 1'b1;
-        store_index = held_found ? held_region : tail_region;
+        store_index = held_found ? held_region : head_known ? head_region : tail_region;
         store_cursor = 1'b1;
-        store_cursor_value = held_found ? held_cursor : tail_cursor;
+        store_cursor_value = held_found ? held_cursor : head_known ? head_cursor : tail_cursor;
       end
       default: begin
         store_valid = 1'b0;
@@ -952,6 +960,10 @@ module dvdec_lane (
   held_write: assert property (@(posedge clk) disable iff (!rst_n)
     (state == KEEP_SPLIT || state == CURSOR_WRITE) && !store_loaded |->
       held_found == head_found && (!head_found || (held_region == region && held_cursor == region_cursor)));
+
+  // Check that the last donor's cursor agrees with the tail's where they meet
+  headless_cursor: assert property (@(posedge clk) disable iff (!rst_n)
+    state == CURSOR_WRITE && head_known && head_region == tail_region |-> head_cursor == tail_cursor);
 
   // Check the pop copies
   pop_copies: assert property (@(posedge clk) disable iff (!rst_n)
