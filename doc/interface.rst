@@ -124,7 +124,8 @@ increased by 1, 2, 3 and 4.
    * - Input
      - Outcome
    * - A complete, well-framed segment
-     - Decoded and written out. SEGMENTS increments when its last word leaves ``fs_``.
+     - Decoded and written out. SEGMENTS increments and INT_STATUS.done is set when its last
+       word is taken on ``fs_`` (``fs_valid`` and ``fs_ready`` both 1).
    * - The first word after a segment's ``in_last`` is not a valid start
      - One ID error. Words are dropped up to and including the next ``in_last``.
    * - ID mismatch at word 20, 40, 60 or 80
@@ -216,8 +217,8 @@ response. Bytes whose ``wstrb`` bit is 0 keep their value.
      - STATUS
      - RO
      - 0x2
-     - [0] busy, a segment is in flight. [1] the writer is hunting for a segment start after
-       reset.
+     - [0] busy, a segment is in flight, from the writer's word 0 until the segment's last
+       word leaves ``fs_``. [1] the writer is hunting for a segment start after reset.
    * - 0x00C
      - INT_STATUS
      - W1C

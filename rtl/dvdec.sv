@@ -117,7 +117,8 @@ module dvdec #(
 
   logic            out_valid;
   logic            out_ready;
-  logic [87:0]     out_word;
+  logic [88:0]     out_word;
+  logic            fs_last;
 
   logic            framing_error;
   logic            id_error;
@@ -127,6 +128,7 @@ module dvdec #(
   logic            hop_pulse;
   logic [7:0]      hop_gap;
   logic            seg_done;
+  logic            writer_busy;
   logic            stage2_busy;
   logic            stage3_busy;
   logic            readout_busy;
@@ -179,7 +181,8 @@ module dvdec #(
     .hdr_rd_bank   (hdr_bank),
     .framing_error (framing_error),
     .id_error      (id_error),
-    .in_sync       (in_sync)
+    .in_sync       (in_sync),
+    .busy          (writer_busy)
   );
 
   dvdec_pingpong #(
@@ -358,12 +361,17 @@ module dvdec #(
     .out_ready  (out_ready),
     .out_data   (out_word[63:0]),
     .out_addr   (out_word[87:64]),
+    .out_last   (out_word[88]),
+    .fs_valid   (fs_valid),
+    .fs_ready   (fs_ready),
+    .fs_last    (fs_last),
     .seg_done   (seg_done),
     .busy       (readout_busy)
   );
 
+  // The last-word flag rides with the word so that a segment ends on its fs_ transfer
   dvdec_skid #(
-    .WIDTH (88)
+    .WIDTH (89)
   ) out_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -372,11 +380,11 @@ module dvdec #(
     .in_data   (out_word),
     .out_valid (fs_valid),
     .out_ready (fs_ready),
-    .out_data  ({fs_addr, fs_data})
+    .out_data  ({fs_last, fs_addr, fs_data})
   );
 
   // Registers
-  assign busy = seg_cons_valid | ev_cons_valid | tile_cons_valid | stage2_busy | stage3_busy | readout_busy;
+  assign busy = writer_busy | seg_cons_valid | ev_cons_valid | tile_cons_valid | stage2_busy | stage3_busy | readout_busy;
 
   dvdec_regs regs (
     .clk           (clk),

@@ -16,6 +16,11 @@ module dvdec_readout (
   input  logic        out_ready,
   output logic [63:0] out_data,
   output logic [23:0] out_addr,
+  output logic        out_last,
+
+  input  logic        fs_valid,
+  input  logic        fs_ready,
+  input  logic        fs_last,
 
   output logic        seg_done,
   output logic        busy
@@ -317,16 +322,18 @@ module dvdec_readout (
   assign out_valid = queue_count != 3'd0;
   assign out_data = queue_data[queue_head];
   assign out_addr = queue_addr[queue_head];
+  assign out_last = queue_last[queue_head];
 
-  // Segment done when its last word leaves for the output buffer
+  // Count the segment when its last word is taken on fs_
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seg_done <= 1'b0;
     end else begin
-      seg_done <= pop & queue_last[queue_head];
+      seg_done <= fs_valid & fs_ready & fs_last;
     end
   end
 
-  assign busy = state != IDLE || queue_count != 3'd0;
+  // Stay busy until the output buffer behind the queue is empty
+  assign busy = state != IDLE || queue_count != 3'd0 || fs_valid;
 
 endmodule

@@ -27,7 +27,8 @@ module dvdec_seg_writer (
 
   output logic         framing_error,
   output logic         id_error,
-  output logic         in_sync
+  output logic         in_sync,
+  output logic         busy
 );
 
   typedef enum logic [1:0] {
@@ -175,6 +176,9 @@ module dvdec_seg_writer (
 
   assign prod_done = done_pending;
   assign in_sync = state == SYNC;
+
+  // Hold busy from word 0 until the segment is handed to stage 2
+  assign busy = state == RECV || done_pending;
 
   // Word counters and descriptor fields
   logic       starting;

@@ -70,10 +70,12 @@ module io_readout_tb;
   logic        out_ready;
   logic [63:0] out_data;
   logic [23:0] out_addr;
+  logic        out_last;
   logic        seg_done;
   logic        busy;
   logic        fs_valid;
   logic        fs_ready;
+  logic        fs_last;
   logic [87:0] fs_word;
 
   dvdec_readout dut (
@@ -89,19 +91,23 @@ module io_readout_tb;
     .out_ready  (out_ready),
     .out_data   (out_data),
     .out_addr   (out_addr),
+    .out_last   (out_last),
+    .fs_valid   (fs_valid),
+    .fs_ready   (fs_ready),
+    .fs_last    (fs_last),
     .seg_done   (seg_done),
     .busy       (busy)
   );
 
-  dvdec_skid #(.WIDTH(88)) output_skid (
+  dvdec_skid #(.WIDTH(89)) output_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (out_valid),
     .in_ready  (out_ready),
-    .in_data   ({out_addr, out_data}),
+    .in_data   ({out_last, out_addr, out_data}),
     .out_valid (fs_valid),
     .out_ready (fs_ready),
-    .out_data  (fs_word)
+    .out_data  ({fs_last, fs_word})
   );
 
   // Route the producer's writes and the read-out's reads to their halves
@@ -171,21 +177,49 @@ module io_readout_tb;
     prod_done = 1'b0;
   end
 
-  // Sink with random stalls
+  // Sink with random stalls, and optionally a long stall on each segment's last word
   int ready_rate;
+  int last_hold;
+  int hold_left = 0;
+  int held_word = -1;
+  int held_segments = 0;
   int received = 0;
-  int accepted = 0;
   int segments_done = 0;
   int first_out;
   int last_out;
   int cycle = 0;
 
   always @(negedge clk) begin
-    fs_ready = ($urandom % 100) < ready_rate;
+    if (last_hold > 0 && fs_valid && fs_last && held_word != received) begin
+      held_word = received;
+      hold_left = last_hold;
+      held_segments++;
+    end
+    if (hold_left > 0) begin
+      fs_ready = 1'b0;
+      hold_left--;
+    end else begin
+      fs_ready = ($urandom % 100) < ready_rate;
+    end
   end
 
   always @(posedge clk) begin
     cycle++;
+    if (seg_done) begin
+      if (segments_done >= segment_count || received != segment_end[segments_done]) begin
+        $display("ERROR: seg_done after %0d words taken on fs_", received);
+        errors++;
+      end
+      segments_done++;
+    end
+    if (segments_done < segment_count && received == segment_end[segments_done] && !seg_done) begin
+      $display("ERROR: no seg_done in the cycle after word %0d was taken", received - 1);
+      errors++;
+    end
+    if ((fs_valid || out_valid) && busy !== 1'b1) begin
+      $display("ERROR: busy low with a word %s at %0t", fs_valid ? "held on fs_" : "in the queue", $time);
+      errors++;
+    end
     if (fs_valid && fs_ready) begin
       if (received >= fs_count) begin
         $display("ERROR: output word %0d beyond the model's %0d", received, fs_count);
@@ -198,16 +232,6 @@ module io_readout_tb;
       if (received == 0) first_out = cycle;
       last_out = cycle;
       received++;
-    end
-    if (seg_done) begin
-      if (segments_done >= segment_count || accepted != segment_end[segments_done]) begin
-        $display("ERROR: seg_done after %0d words", accepted);
-        errors++;
-      end
-      segments_done++;
-    end
-    if (out_valid && out_ready) begin
-      accepted++;
     end
   end
 
@@ -232,6 +256,7 @@ module io_readout_tb;
     $readmemh(path, fs_words);
     if (!$value$plusargs("ready=%d", ready_rate)) ready_rate = 70;
     if (!$value$plusargs("gap=%d", write_gap)) write_gap = 0;
+    if (!$value$plusargs("last_hold=%d", last_hold)) last_hold = 0;
     segment_count = 0;
     while (segment_count < MAX_SEGMENTS && !$isunknown(descriptors[segment_count])) segment_count++;
     fs_count = 0;
@@ -245,8 +270,8 @@ module io_readout_tb;
       $display("FAIL io_readout: %0d segments, %0d output words for %0d expected", segment_count, fs_count, total);
       $fatal(1);
     end
-    $display("io_readout: %0d segments, %0d words, sink ready %0d%%, write gaps %0d%%",
-             segment_count, fs_count, ready_rate, write_gap);
+    $display("io_readout: %0d segments, %0d words, sink ready %0d%%, write gaps %0d%%, last word held %0d cycles",
+             segment_count, fs_count, ready_rate, write_gap, last_hold);
 
     repeat (3) @(posedge clk);
     if (out_valid !== 1'b0 || fs_valid !== 1'b0 || tb_rd_en !== 1'b0) begin
@@ -256,7 +281,7 @@ module io_readout_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
-    wait (received == fs_count || cycle > 300 * fs_count / ready_rate + 1000 * segment_count);
+    wait (received == fs_count || cycle > 300 * fs_count / ready_rate + (1000 + last_hold) * segment_count);
     repeat (20) @(posedge clk);
     if (received != fs_count || segments_done != segment_count) begin
       $display("ERROR: %0d of %0d words, %0d of %0d seg_done pulses", received, fs_count, segments_done, segment_count);
@@ -264,6 +289,10 @@ module io_readout_tb;
     end
     if (busy !== 1'b0) begin
       $display("ERROR: busy after the last word");
+      errors++;
+    end
+    if (last_hold > 0 && held_segments != segment_count) begin
+      $display("ERROR: the last word of %0d of %0d segments was held", held_segments, segment_count);
       errors++;
     end
     $display("io_readout: %0d cycles from first to last word, %0.1f per segment",

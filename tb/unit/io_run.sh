@@ -67,6 +67,7 @@ for case in $cases; do
         +segbuf="$out/$name.segbuf" +headers="$out/$name.headers" +gap=0 +hold=0 +toggle=1
     run "readout_$name" vvp -n "$out/readout.vvp" $dumps +tiles="$out/$name.tiles" +fs="$out/$name.fs" +ready=70 +gap=5
     run "readout_${name}_open" vvp -n "$out/readout.vvp" $dumps +tiles="$out/$name.tiles" +fs="$out/$name.fs" +ready=100
+    run "readout_${name}_held" vvp -n "$out/readout.vvp" $dumps +tiles="$out/$name.tiles" +fs="$out/$name.fs" +ready=100 +last_hold=200
 done
 
 if [ "$failed" -ne 0 ]; then
