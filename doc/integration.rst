@@ -77,12 +77,12 @@ synchronizer, so hold a reset low for at least three rising edges of its own clo
      - First access allowed
    * - ``rst_n`` alone
      - ``in_ready``, ``fs_valid`` and the AXI ready outputs are low, and segments in flight
-       are dropped. An access that reaches the registers after they entered reset is answered
-       with SLVERR and read data 0, and a write is dropped. Every register returns to its
-       reset value.
+       are dropped. An access taken from the first ``clk`` edge after ``rst_n`` falls is
+       answered with SLVERR and read data 0. Every register returns to its reset value, after
+       the last handshake (see the interface specification, Resets).
      - The segment writer hunts for a valid segment start and drops the words before it.
-     - Stream words when ``in_ready`` is high. AXI accesses once a whole ``axi_clk`` cycle
-       has passed with the registers out of reset, which the ready outputs show.
+     - Stream words when ``in_ready`` is high. AXI accesses once the ready outputs return, on
+       the first ``axi_clk`` edge from the sixth ``clk`` edge after ``rst_n`` rises.
    * - ``axi_rst_n`` alone
      - The AXI ready and valid outputs and ``irq`` are low, and an open transaction is
        abandoned. Decoding goes on, and every register keeps its value.

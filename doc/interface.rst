@@ -301,12 +301,16 @@ Resets
      - During the reset
      - After the reset
    * - ``rst_n`` alone
-     - ``in_ready`` and ``fs_valid`` are low. Segments in flight are dropped. The AXI ready
-       outputs are low. An access whose register access falls after the registers entered
-       reset is answered with SLVERR and read data 0, and a write is dropped. One that reached the
-       registers before is answered normally. Every register returns to its reset value.
-     - The writer hunts for a valid segment start. AXI accesses are accepted again once a whole
-       ``axi_clk`` cycle has passed with the registers out of reset.
+     - ``in_ready`` and ``fs_valid`` are low. Segments in flight are dropped. Counting the
+       first ``clk`` edge after ``rst_n`` falls as edge 1, the AXI ready outputs are low from
+       the first ``axi_clk`` edge after edge 2 (edge 3 or 4), so the last handshake can be
+       taken at that edge. Every register takes its reset value at edge 5, after the last
+       handshake. An access whose handshake is at edge 1 or later is answered with SLVERR and
+       read data 0, and no write among them survives the reset. An access taken before edge 1
+       is answered normally.
+     - The writer hunts for a valid segment start. Counting the first ``clk`` edge after
+       ``rst_n`` rises as edge 1, the registers leave reset at edge 5 and the AXI ready
+       outputs return at the first ``axi_clk`` edge from edge 6.
    * - ``axi_rst_n`` alone
      - The AXI ready and valid outputs and ``irq`` are low and an open transaction is
        abandoned. Decoding goes on unchanged, and every register keeps its value.

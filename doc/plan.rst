@@ -313,8 +313,11 @@ are cleared through D by ``rst_n`` synchronized at both edges, and the ``axi_clk
 feed ``clk`` likewise by ``axi_rst_n``. An asynchronous reset of one domain therefore never
 changes a flop that the other domain samples outside its clock edge, and both crossings are
 timed as synchronous paths. An AXI write reaches ``clk`` as a single-cycle pulse. Interrupt
-status bits are sticky in ``clk`` and a set wins over a clear. The AXI ready outputs stay low
-while the core registers are in reset.
+status bits are sticky in ``clk`` and a set wins over a clear. The AXI side
+stops at the first ``axi_clk`` edge that sees the synchronized ``rst_n``, and a ready
+registered before that edge can still complete one handshake. The registers therefore take
+their reset values two ``clk`` cycles after the AXI side stops, so no handshake is taken once
+they are in reset.
 
 Clocks, resets and modes
 ------------------------

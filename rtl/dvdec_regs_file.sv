@@ -35,7 +35,8 @@ module dvdec_regs_file (
   logic        counter_clear;
   logic [3:0]  int_set;
   logic [3:0]  int_clear;
-  logic        reset_hold;
+  logic [2:0]  clear_delay;
+  logic        register_clear;
 
   logic [3:0]  int_status;
   logic [3:0]  int_enable;
@@ -48,24 +49,28 @@ module dvdec_regs_file (
   logic [7:0]  spill_hop_max;
   logic [15:0] spill_hops;
 
+  // Clear the registers two cycles after the AXI side stops
+  // A ready registered just before the AXI side sees reset_active still completes a handshake
+  // an axi_clk cycle later, so the registers wait until none can follow. The last stage keeps
+  // the AXI side stopped for one cycle after the registers leave reset.
+  always_ff @(posedge clk) begin
+    clear_delay <= {clear_delay[1:0], clear};
+  end
+
+  assign register_clear = clear_delay[1];
+  assign reset_active = clear | (|clear_delay);
+
   // Take each write on the first of the two clk edges its strobe spans
   always_ff @(posedge clk) begin
-    write_seen <= clear | (|write_enable);
+    write_seen <= register_clear | (|write_enable);
   end
 
   assign write_pulse = write_enable & {5{~write_seen}};
   assign counter_clear = write_pulse[WRITE_CONTROL] & write_data[1];
 
-  // Keep the clear for one more cycle so that every axi_clk edge sees it
-  always_ff @(posedge clk) begin
-    reset_hold <= clear;
-  end
-
-  assign reset_active = clear | reset_hold;
-
   // Control
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (register_clear) begin
       enable <= 1'b0;
     end else if (write_pulse[WRITE_CONTROL]) begin
       enable <= write_data[0];
@@ -74,7 +79,7 @@ module dvdec_regs_file (
 
   // Format bits
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (register_clear) begin
       format <= '0;
     end else begin
       if (write_pulse[WRITE_FORMAT_LOW]) begin
@@ -88,7 +93,7 @@ module dvdec_regs_file (
 
   // Status inputs
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (register_clear) begin
       busy_seen <= 1'b0;
       in_sync_seen <= 1'b0;
     end else begin
@@ -102,7 +107,7 @@ module dvdec_regs_file (
   assign int_clear = write_pulse[WRITE_INT_STATUS] ? write_data[3:0] : 4'd0;
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (register_clear) begin
       int_status <= '0;
     end else begin
       int_status <= (int_status & ~int_clear) | int_set;
@@ -110,7 +115,7 @@ module dvdec_regs_file (
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (register_clear) begin
       int_enable <= '0;
     end else if (write_pulse[WRITE_INT_ENABLE]) begin
       int_enable <= write_data[3:0];
@@ -121,7 +126,7 @@ module dvdec_regs_file (
 
   // Counters, a counter clear wins over an increment
   always_ff @(posedge clk) begin
-    if (clear || counter_clear) begin
+    if (register_clear || counter_clear) begin
       segments <= '0;
       framing_errors <= '0;
       id_errors <= '0;

@@ -267,11 +267,31 @@ module regs_tb;
     hop_gap <= gap;
   end
 
+  // Watch for a handshake once the registers are in reset, seen as CONTROL.enable falling
+  logic    reset_watch = 1'b0;
+  logic    registers_reset = 1'b0;
+  realtime last_handshake = -1.0;
+
+  always @(posedge clk) begin
+    if (reset_watch) begin
+      if (!registers_reset && enable === 1'b0) begin
+        registers_reset = 1'b1;
+        check(last_handshake < $realtime - 7.0, "handshake on the clk edge at which the registers took their reset values");
+      end
+      if (aligned && ((s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready))) begin
+        check(!registers_reset, "handshake with the registers in reset");
+        last_handshake = $realtime;
+      end
+    end
+  end
+
   // Reference model of the registers
   logic        model_valid = 1'b0;
   logic [1:0]  model_stage;
   logic        model_clear;
-  logic [3:0]  clear_history = 4'd0;
+  logic [5:0]  clear_history = 6'd0;
+  logic        core_reset_model;
+  logic        register_clear_model;
   logic        model_enable;
   logic [15:0] model_format;
   logic [3:0]  model_status;
@@ -360,6 +380,10 @@ module regs_tb;
     logic       read_handshake;
     logic       caught;
 
+    // Take the AXI side's reset and the registers' delayed clear as they stand before this edge
+    core_reset_model = |clear_history[3:0];
+    register_clear_model = clear_history[2];
+
     // Compare the core outputs with the model
     if (model_valid && (format !== model_format || enable !== model_enable)) begin
       check(1'b0, $sformatf("format %h enable %b, expected %h %b", format, enable, model_format, model_enable));
@@ -392,7 +416,7 @@ module regs_tb;
       end
       irq_expected = |(model_status & model_int_enable);
 
-      if ((s_axi_awready || s_axi_arready) && (clear_history[2] || clear_history[3])) begin
+      if ((s_axi_awready || s_axi_arready) && (|clear_history[5:2])) begin
         check(1'b0, "ready high in the axi_clk cycle after a core reset");
       end
 
@@ -444,7 +468,7 @@ module regs_tb;
 
       // Responses fail when the core was in reset in the handshake cycle or the next
       if (write_respond) begin
-        caught = write_caught | clear_history[0] | clear_history[1];
+        caught = write_caught | core_reset_model;
         if (write_caught) begin
           caught_at_handshake = caught_at_handshake + 1;
         end else if (caught) begin
@@ -455,7 +479,7 @@ module regs_tb;
         write_respond = 1'b0;
       end
       if (read_respond) begin
-        caught = read_caught | clear_history[0] | clear_history[1];
+        caught = read_caught | core_reset_model;
         r_expected_data[r_tail % 16] = caught ? 32'd0 : read_snapshot;
         r_expected_resp[r_tail % 16] = caught ? SLVERR : OKAY;
         r_tail = r_tail + 1;
@@ -468,7 +492,7 @@ module regs_tb;
       if (write_handshake) begin
         write_due = 1'b1;
         write_respond = 1'b1;
-        write_caught = clear_history[0] | clear_history[1];
+        write_caught = core_reset_model;
         write_addr = s_axi_awaddr;
         write_data = s_axi_wdata;
         write_strb = s_axi_wstrb;
@@ -480,7 +504,7 @@ module regs_tb;
       end
       if (read_handshake) begin
         read_due = 1'b1;
-        read_caught = clear_history[0] | clear_history[1];
+        read_caught = core_reset_model;
         read_addr = s_axi_araddr;
         reads_accepted = reads_accepted + 1;
       end
@@ -493,7 +517,7 @@ module regs_tb;
     set_bits = {cw_err_valid && cw_err_count != 5'd0, id_error, framing_error, seg_done};
     clear_bits = 4'd0;
     counter_clear = 1'b0;
-    if (model_clear === 1'b1) begin
+    if (register_clear_model) begin
       model_valid = 1'b1;
       model_enable = 1'b0;
       model_format = 16'd0;
@@ -569,7 +593,7 @@ module regs_tb;
     // Clear synchronizer and its history, one entry per clk cycle
     model_stage = {model_stage[0], rst_n};
     model_clear = !model_stage[1];
-    clear_history = {clear_history[2:0], model_clear === 1'b1};
+    clear_history = {clear_history[4:0], model_clear === 1'b1};
   end
 
   // Test helpers
@@ -680,6 +704,29 @@ module regs_tb;
     repeat (delay) @(negedge clk);
     rst_n = 1'b0;
     repeat (edges) @(negedge clk);
+    rst_n = 1'b1;
+    wait_idle();
+  endtask
+
+  // Present a read of ID or a write of INT_ENABLE just after an axi_clk edge, drop rst_n the
+  // given time after that edge, and watch the handshake until rst_n rises again
+  task automatic reset_after_access(input real offset, input logic write);
+    write_register(12'h004, 32'h0000_0001, 4'b0001);
+    @(negedge axi_clk);
+    if (write) begin
+      push_write(12'h010, 32'h0000_0005, 4'b0001);
+    end else begin
+      push_read(12'h000);
+    end
+    registers_reset = 1'b0;
+    last_handshake = -1.0;
+    reset_watch = 1'b1;
+    @(posedge axi_clk);
+    #(offset);
+    rst_n = 1'b0;
+    repeat (12) @(negedge clk);
+    reset_watch = 1'b0;
+    check(registers_reset, $sformatf("registers not reset with rst_n at +%0.1f ns", offset));
     rst_n = 1'b1;
     wait_idle();
   endtask
@@ -964,6 +1011,12 @@ module regs_tb;
     check(caught_at_handshake > 0 && caught_after_handshake > 0, "core reset never met a write at or after its handshake");
     core_reset_pulse(1'b1, 40, 1'b0);
     core_reset_pulse(1'b0, 3, 1'b0);
+
+    $display("regs: no handshake once the registers are in reset");
+    for (int step = 0; step < 14; step++) begin
+      reset_after_access(0.5 + step, 1'b0);
+      reset_after_access(0.5 + step, 1'b1);
+    end
     $display("regs: %0d error responses from core resets", b_errors + r_errors - count);
     check(b_errors + r_errors > count, "no access was caught by a core reset");
 
