@@ -8,7 +8,7 @@ CASES := workload spill spill_chain errors rst_tail right_edge format_change mod
 
 .PHONY: all cases model-check lint bench unit ci ci-signoff ci-flow floorplan-check-place early signoff signoff-run \
   floorplan-check-final scan-shift-final clean reset-check reset-check-netlist scan-shift scan-shift-cut flow-bad \
-  unit-size flop-report release
+  unit-size flop-report release reset-cone-check
 
 all: dplace
 
@@ -56,7 +56,7 @@ ci-flow: floorplan-check-place scan-shift
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff-early
 
-ci: model-check unit ci-signoff ci-flow early
+ci: model-check unit reset-cone-check ci-signoff ci-flow early
 
 # Whole sign-off from a clean checkout, with the project's own checks
 # Every item runs even when an earlier one failed. The checks get the built stages as made (-o),
@@ -124,6 +124,11 @@ reset-check:
 
 reset-check-netlist: synth
 	scripts/reset_check.sh --netlist $(FLOW_BUILD)/synth.v
+
+# Reset terms in the D cones of the axi_clk flops that feed clk (Yosys), and its check on a bad copy
+reset-cone-check:
+	$(PYTHON) scripts/reset_cone_check.py
+	tests/cases/reset_cone_bad.sh rtl
 
 # Scan shift simulation through every chain, and its check on a cut chain
 scan-shift: place

@@ -109,8 +109,23 @@ run that covers it. Where a cover has not run yet, the README's results table an
        strobe can be cut by ``axi_rst_n``.
      - Serious
      - Every flop that feeds the other domain is cleared through D by its reset synchronized at
-       both edges, so both crossings stay timed paths.
-     - Bench runs ``reset`` and ``axi_reset``; ``crossings`` in sign-off.
+       both edges, so both crossings stay timed paths. No term in the D cone of an ``axi_clk``
+       flop that feeds ``clk`` comes from a flop that ``axi_rst_n`` clears asynchronously. The
+       write strobe takes a copy of the write ready cleared through D, so a write lands whole
+       or not at all. The ``clk`` side is not closed: the registers' event and status inputs
+       (``seg_done``, the error and hop pulses, busy and ``in_sync``) come from core flops
+       that ``rst_n`` clears asynchronously. A read whose data is taken at the second ``clk``
+       edge after ``rst_n`` falls can still return a counter or status bit captured as they
+       clear, with OKAY. Closing it would move every event a cycle later, and it is left open.
+     - Bench runs ``reset`` and ``axi_reset``; ``crossings`` in sign-off. ``make
+       reset-cone-check`` (in ``make ci``) walks the D cones of the ``axi_clk`` flops that feed
+       ``clk`` (``write_enable`` and ``write_data``) in the RTL as Yosys elaborates it and
+       fails on any term that ``axi_rst_n`` clears asynchronously. It passes, and it fails as
+       expected on a copy whose strobe takes ``write_ready``. It shows structure only: it does
+       not judge the netlist, timing or how soon the copy settles when the reset meets its
+       edge, which is left to STA, and it does not cover the ``clk`` side. Run with
+       ``--crossing clk:rst_n:axi_clk`` it lists the 27 open terms above and fails. A
+       two-state simulation cannot show a torn write, so no bench run covers it.
    * - S2
      - AXI accepts and loses register writes while the core registers are in reset.
      - Serious

@@ -315,9 +315,10 @@ Resets
      - The AXI ready and valid outputs and ``irq`` are low and an open transaction is
        abandoned. Decoding goes on unchanged, and every register keeps its value.
      - The AXI ready outputs and ``irq`` return on the third ``axi_clk`` edge after
-       ``axi_rst_n`` rises, and
-       the next access is served normally. A write whose handshake was complete when the reset
-       came is still applied, but its response is lost.
+       ``axi_rst_n`` rises, and the next access is served normally. A write lands whole or
+       not at all. It is applied without a response when its handshake was complete when the
+       reset came, or when its ready outputs were high and ``awvalid`` and ``wvalid`` are
+       still high at the next ``axi_clk`` edge.
 
 ``test_mode`` = 1 bypasses both reset synchronizers, so a reset acts straight from its pin.
 Hold both reset pins inactive during scan shift.

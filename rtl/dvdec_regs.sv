@@ -46,7 +46,10 @@ module dvdec_regs (
 
   logic        core_clear;
   logic        axi_clear;
+  // The AXI reset also stops the write strobe through D
+  /* verilator lint_off SYNCASYNCNET */
   logic        axi_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [4:0]  write_enable;
   logic [15:0] write_data;
   logic [3:0]  read_index;

@@ -44,6 +44,8 @@ module dvdec_regs_axi (
   logic       write_ready;
   logic       write_start;
   logic       write_accept;
+  logic       write_granted;
+  logic       write_launch;
   logic       write_active;
   logic [9:0] write_word;
   logic [4:0] write_select;
@@ -92,6 +94,19 @@ module dvdec_regs_axi (
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
 
+  // Copy the write ready for the strobe, cleared through D only
+  // axi_rst_n clears write_ready at any time, and the five strobe flops would each see that
+  // change on their own. The copy resolves it once, so a write lands whole or not at all.
+  always_ff @(posedge axi_clk) begin
+    if (clear) begin
+      write_granted <= 1'b0;
+    end else begin
+      write_granted <= write_start & rst_n;
+    end
+  end
+
+  assign write_launch = write_granted & s_axi_awvalid & s_axi_wvalid & ~core_reset;
+
   // Launch the write to the core as a one-cycle strobe, withheld when the
   // core was in reset during the handshake cycle. These flops are cleared
   // through D only, so the path into clk stays a timed path. The data flops
@@ -101,7 +116,7 @@ module dvdec_regs_axi (
       write_enable <= '0;
       write_data <= '0;
     end else begin
-      write_enable <= write_select & {5{write_accept & ~core_reset}};
+      write_enable <= write_select & {5{write_launch}};
       write_data <= s_axi_wdata[15:0];
     end
   end

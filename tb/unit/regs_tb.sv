@@ -80,10 +80,19 @@ module regs_tb;
   // Remember every AXI reset assertion, however short
   logic master_reset_seen = 1'b0;
   logic model_reset_seen = 1'b0;
+  logic ready_reset_seen = 1'b0;
+  logic write_ready_shown = 1'b0;
 
   always @(negedge axi_rst_n) begin
     master_reset_seen = 1'b1;
     model_reset_seen = 1'b1;
+    ready_reset_seen = 1'b1;
+  end
+
+  // Keep the write ready as shown just after each axi_clk edge, before any AXI reset
+  always @(posedge axi_clk) begin
+    #0.05;
+    write_ready_shown = s_axi_awready;
   end
 
   // AXI master with request queues and optional random traffic
@@ -341,6 +350,7 @@ module regs_tb;
   int          b_stalls = 0;
   int          r_stalls = 0;
   int          writes_accepted = 0;
+  int          writes_in_reset = 0;
   int          reads_accepted = 0;
   int          last_write_edge = -100;
   int          shortest_write_gap = 1000;
@@ -387,6 +397,20 @@ module regs_tb;
     // Compare the core outputs with the model
     if (model_valid && (format !== model_format || enable !== model_enable)) begin
       check(1'b0, $sformatf("format %h enable %b, expected %h %b", format, enable, model_format, model_enable));
+    end
+
+    // Apply a write whose ready was shown when axi_rst_n came, if its address and data are
+    // still offered at this edge, and expect no response
+    if (aligned) begin
+      if (ready_reset_seen && write_ready_shown && s_axi_awvalid && s_axi_wvalid) begin
+        write_due = 1'b1;
+        write_caught = core_reset_model;
+        write_addr = s_axi_awaddr;
+        write_data = s_axi_wdata;
+        write_strb = s_axi_wstrb;
+        writes_in_reset = writes_in_reset + 1;
+      end
+      ready_reset_seen = 1'b0;
     end
 
     // Drop what an AXI reset abandons
@@ -1072,6 +1096,7 @@ module regs_tb;
 
     $display("regs: %0d writes, %0d reads, %0d same-cycle pairs, %0d status collisions, %0d counter collisions, %0d/%0d error responses",
              writes_accepted, reads_accepted, same_cycle_pairs, status_collisions, counter_collisions, b_errors, r_errors);
+    $display("regs: %0d writes offered with their ready shown when axi_rst_n fell", writes_in_reset);
     check(status_collisions >= 4 && counter_collisions >= 1, "collisions not reached");
     if (errors == 0) begin
       $display("PASS regs");
