@@ -77,18 +77,18 @@ synchronizer, so hold a reset low for at least three rising edges of its own clo
      - First access allowed
    * - ``rst_n`` alone
      - ``in_ready``, ``fs_valid`` and the AXI ready outputs are low, and segments in flight
-       are dropped. An access that reaches the registers after they entered reset is answered
-       with SLVERR and read data 0, and a write is dropped. Every register returns to its
-       reset value.
+       are dropped. An access taken from the first ``clk`` edge after ``rst_n`` falls is
+       answered with SLVERR and read data 0. Every register returns to its reset value, after
+       the last handshake (see the interface specification, Resets).
      - The segment writer hunts for a valid segment start and drops the words before it.
-     - Stream words when ``in_ready`` is high. AXI accesses once a whole ``axi_clk`` cycle
-       has passed with the registers out of reset, which the ready outputs show.
+     - Stream words when ``in_ready`` is high. AXI accesses once the ready outputs return, on
+       the first ``axi_clk`` edge from the sixth ``clk`` edge after ``rst_n`` rises.
    * - ``axi_rst_n`` alone
      - The AXI ready and valid outputs and ``irq`` are low, and an open transaction is
        abandoned. Decoding goes on, and every register keeps its value.
      - The ready outputs and ``irq`` return on the third ``axi_clk`` edge after the release.
-       A write whose handshake was complete when the reset came is still applied, but its
-       response is lost.
+       A write whose handshake was complete, or whose ready was shown, when the reset came can
+       still be applied whole, but its response is lost.
      - The next access after the ready outputs return is served normally.
 
 ``test_mode`` = 1 bypasses both reset synchronizers, so a reset then acts straight from its

@@ -124,7 +124,8 @@ increased by 1, 2, 3 and 4.
    * - Input
      - Outcome
    * - A complete, well-framed segment
-     - Decoded and written out. SEGMENTS increments when its last word leaves ``fs_``.
+     - Decoded and written out. SEGMENTS increments and INT_STATUS.done is set when its last
+       word is taken on ``fs_`` (``fs_valid`` and ``fs_ready`` both 1).
    * - The first word after a segment's ``in_last`` is not a valid start
      - One ID error. Words are dropped up to and including the next ``in_last``. When that word
        itself carries ``in_last``, only it is dropped and the next word must be a start.
@@ -222,8 +223,8 @@ response. Bytes whose ``wstrb`` bit is 0 keep their value.
      - STATUS
      - RO
      - 0x2
-     - [0] busy, a segment is in flight. [1] the writer is hunting for a segment start after
-       reset.
+     - [0] busy, a segment is in flight, from the writer's word 0 until the segment's last
+       word leaves ``fs_``. [1] the writer is hunting for a segment start after reset.
    * - 0x00C
      - INT_STATUS
      - W1C
@@ -308,19 +309,24 @@ Resets
      - During the reset
      - After the reset
    * - ``rst_n`` alone
-     - ``in_ready`` and ``fs_valid`` are low. Segments in flight are dropped. The AXI ready
-       outputs are low. An access whose register access falls after the registers entered
-       reset is answered with SLVERR and read data 0, and a write is dropped. One that reached the
-       registers before is answered normally. Every register returns to its reset value.
-     - The writer hunts for a valid segment start. AXI accesses are accepted again once a whole
-       ``axi_clk`` cycle has passed with the registers out of reset.
+     - ``in_ready`` and ``fs_valid`` are low. Segments in flight are dropped. Counting the
+       first ``clk`` edge after ``rst_n`` falls as edge 1, the AXI ready outputs are low from
+       the first ``axi_clk`` edge after edge 2 (edge 3 or 4), so the last handshake can be
+       taken at that edge. Every register takes its reset value at edge 5, after the last
+       handshake. An access whose handshake is at edge 1 or later is answered with SLVERR and
+       read data 0, and no write among them survives the reset. An access taken before edge 1
+       is answered normally.
+     - The writer hunts for a valid segment start. Counting the first ``clk`` edge after
+       ``rst_n`` rises as edge 1, the registers leave reset at edge 5 and the AXI ready
+       outputs return at the first ``axi_clk`` edge from edge 6.
    * - ``axi_rst_n`` alone
      - The AXI ready and valid outputs and ``irq`` are low and an open transaction is
        abandoned. Decoding goes on unchanged, and every register keeps its value.
      - The AXI ready outputs and ``irq`` return on the third ``axi_clk`` edge after
-       ``axi_rst_n`` rises, and
-       the next access is served normally. A write whose handshake was complete when the reset
-       came is still applied, but its response is lost.
+       ``axi_rst_n`` rises, and the next access is served normally. A write lands whole or
+       not at all. It is applied without a response when its handshake was complete when the
+       reset came, or when its ready outputs were high and ``awvalid`` and ``wvalid`` are
+       still high at the next ``axi_clk`` edge.
 
 ``test_mode`` = 1 bypasses both reset synchronizers, so a reset acts straight from its pin.
 Hold both reset pins inactive during scan shift.
