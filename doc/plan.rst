@@ -857,7 +857,8 @@ regenerate byte for byte.
 
 The top-level testbench (``tb/dvdec_tb.sv``) was written from this specification and the
 interface document, not from the RTL. It compares every ``fs_`` word and address with the
-expected files and checks the counters, interrupts and registers.
+expected files and checks the counters, interrupts and registers. ``tb/run.sh`` builds it at
+``LANES`` = 3, and again at ``LANES`` = 6 for the runs listed with ``+lanes=6``.
 
 .. list-table::
    :header-rows: 1
@@ -901,6 +902,23 @@ expected files and checks the counters, interrupts and registers.
      - 525/60 right-edge macroblocks, a tile half refilled while the other is read out
    * - ``modes``
      - every class in both DCT modes and QNO 0 to 15
+   * - ``pass3_long``
+     - 16 segments back to back whose pass 3 runs on one lane. In the first 12, macroblocks 0
+       to 2 hold only DC and EOB and pass 3 reads 1,150 to 1,536 spare bits. In the last four,
+       macroblocks 0 to 3 do and pass 3 reads 2,000 to 2,048, every spare bit of the segment in
+       the last. Lists the segments whose words differ.
+   * - ``pass3_rate``
+     - 32 segments back to back, ``fs_ready`` high. Macroblocks 0 and 1 hold only DC and EOB,
+       and blocks 12 to 29 overrun their areas by 53 to 56 bits of 3-bit codes, so one lane's
+       pass 3 reads 966 to 984 bits. Prints ``pass3_segment_cycles``, measured as
+       ``segment_cycles``, and fails above 1,024.
+   * - ``lane_cursor``
+     - at ``LANES`` = 6, a 625/50 segment whose macroblock 1 pass-2 job ends on the last bit of
+       an EOB, with no region under the head, after it has written into a donor's region. The
+       donor's cursor must reach the table before pass 3 is granted its bits.
+   * - ``lanes_random``
+     - at ``LANES`` = 6, 96 segments of random legal spill content in both formats. A fault
+       that shows in one segment in thousands is unlikely to be met here.
 
 The project's own checks cover what the sign-off command does not measure. ``make
 reset-check`` simulates the RTL in four-state Icarus, as Yosys elaborates it, and fails on any

@@ -17,24 +17,41 @@ def word_lines(words):
     return ["%010x" % ((stream << 33) | (last << 32) | data) for stream, last, data in words]
 
 
-def write_case(directory, name, words, format_register, expect=None):
-    """Write NAME.in/.exp/.cnt/.fmt; expectations always come from the decoder model."""
+def write_files(directory, name, files):
+    for extension, lines in files.items():
+        with open(os.path.join(directory, name + extension), "w") as handle:
+            handle.write("\n".join([STAMP] + lines) + "\n")
+
+
+def expected_files(name, words, format_register, expect):
     model = decoder.run_words(words, format_register)
     counters = model.counters()
     if expect is not None and counters != expect:
         raise RuntimeError("%s: counters %s, construction meant %s" % (name, counters, expect))
-    files = {
-        ".in": word_lines(words),
+    return {
         ".exp": ["%06x%016x" % word for word in model.fs_words()],
         ".cnt": ["%04x" % value for value in counters],
         ".fmt": ["%04x" % format_register],
     }
-    for extension, lines in files.items():
-        with open(os.path.join(directory, name + extension), "w") as handle:
-            handle.write("\n".join([STAMP] + lines) + "\n")
+
+
+def write_case(directory, name, words, format_register, expect=None):
+    """Write NAME.in/.exp/.cnt/.fmt; expectations always come from the decoder model."""
+    files = {".in": word_lines(words)}
+    files.update(expected_files(name, words, format_register, expect))
+    write_files(directory, name, files)
     print("case %-14s %5d input words, %5d output words, counters %s" % (
         name, len(words), len(files[".exp"]), " ".join(files[".cnt"])))
-    return model
+
+
+def write_expected(directory, inputs, name, format_register, expect):
+    """Write NAME.exp/.cnt/.fmt for an input file that the project keeps by hand."""
+    words = [((value >> 33) & 0xF, (value >> 32) & 1, value & 0xFFFFFFFF)
+             for value in decoder.read_hex_lines(os.path.join(inputs, name + ".in"))]
+    files = expected_files(name, words, format_register, expect)
+    write_files(directory, name, files)
+    print("case %-14s %5d input words, %5d output words, counters %s (input kept by hand)" % (
+        name, len(words), len(files[".exp"]), " ".join(files[".cnt"])))
 
 
 def segment(picture, dseq, number, stream, **options):
@@ -337,6 +354,151 @@ def modes():
     return words, format_register, (16, 0, 0, 0)
 
 
+# Long pass 3
+
+def area_of(index):
+    return dv.AREA_BITS[index % dv.MACROBLOCK_BLOCKS]
+
+
+def last_position(bits):
+    """Scan position of a block's last coefficient."""
+    k, pending = 0, ""
+    for bit in bits:
+        pending += bit
+        found = decoder.classify(pending)
+        if found in ("more", "eob"):
+            continue
+        pending = ""
+        k += found[0] + 1
+    return k
+
+
+def ordinary_codes(total, rng):
+    """Codewords of 3 to 6 bits of exactly total bits, ending with EOB, positions within 63."""
+    while True:
+        bits = encoder.codes_of_length(total, rng, allow_long=False)
+        if last_position(bits) <= 63:
+            return bits
+
+
+def escape_codes_of_length(total, rng):
+    """Codewords of exactly total bits, mostly 16-bit amplitude escapes, ending with EOB."""
+    count = max(0, (total - 24) // 16)
+    return "".join(encoder.pair_of_length(16, rng) for _ in range(count)) + ordinary_codes(total - 16 * count, rng)
+
+
+def split_total(total, weights, rng):
+    """Split total bits over the blocks in proportion to weights, with a little jitter."""
+    shares = [total * weight // sum(weights) + rng.randrange(-3, 4) for weight in weights]
+    shares[-1] += total - sum(shares)
+    return shares
+
+
+def long_pass3_segment(rng, pass3_bits):
+    """Macroblocks 0 to 2 hold DC and EOB only, every block of macroblocks 3 and 4 overruns
+    its area, so the pass-3 job of one lane reads pass3_bits spare bits."""
+    overruns = split_total(pass3_bits, [area_of(index) for index in range(18, 30)], rng)
+    bits = [dv.EOB_CODE] * 18
+    bits += [ordinary_codes(area_of(index) + overrun, rng) for index, overrun in zip(range(18, 30), overruns)]
+    return bits
+
+
+def full_pass3_segment(rng, pass3_bits):
+    """Macroblocks 0 to 3 hold DC and EOB only, 2,048 spare bits, and macroblock 4 overruns
+    by pass3_bits, so pass 3 consumes nearly every spare bit of the segment."""
+    overruns = split_total(pass3_bits, [area_of(index) for index in range(24, 30)], rng)
+    bits = [dv.EOB_CODE] * 24
+    bits += [escape_codes_of_length(area_of(index) + overrun, rng)
+             for index, overrun in zip(range(24, 30), overruns)]
+    return bits
+
+
+def spare_after_pass2(bits):
+    """Spare bits that pass 3 consumes, for segments whose macroblocks either all overrun or
+    all leave spare bits."""
+    return sum(max(0, len(block) - area_of(index)) for index, block in enumerate(bits))
+
+
+def pass3_long():
+    rng = random.Random(21)
+    words = []
+    totals = [1150, 1190, 1230, 1260, 1300, 1340, 1380, 1420, 1460, 1500, 1530, 1536,
+              2000, 2030, 2040, 2048]
+    for number, total in enumerate(totals):
+        construction = long_pass3_segment if total <= 1536 else full_pass3_segment
+        bits = construction(rng, total)
+        assert spare_after_pass2(bits) == total
+        data = encoder.directed_segment(number % 10, (3 * number + 1) % 27, bits, qnos=(15,) * 5,
+                                        headers=flat_headers(rng))
+        words += encoder.stream_words(data, number % 16)
+    return words, 0x0000, (len(totals), 0, 0, 0)
+
+
+# Pass-3 rate
+
+def three_bit_block(total):
+    """Codes (run 0, amplitude 1) of alternating sign and an EOB, total bits."""
+    count = (total - len(dv.EOB_CODE)) // 3
+    assert 3 * count + len(dv.EOB_CODE) == total
+    return "".join(encoder.code_pair(0, 1 - 2 * (i % 2)) for i in range(count)) + dv.EOB_CODE
+
+
+def rate_segment(rng):
+    """Macroblocks 0 and 1 hold DC and EOB only, blocks 12 to 29 overrun by 53 to 56 bits of
+    3-bit codes, so one lane's pass 3 reads 966 to 984 bits."""
+    bits = [dv.EOB_CODE] * 12
+    for index in range(12, 30):
+        overruns = [overrun for overrun in range(52, 57) if (area_of(index) + overrun - 4) % 3 == 0]
+        bits.append(three_bit_block(area_of(index) + rng.choice(overruns)))
+    return bits
+
+
+def pass3_rate():
+    rng = random.Random(22)
+    words = []
+    for number in range(32):
+        data = encoder.directed_segment(number % 10, (5 * number + 2) % 27, rate_segment(rng),
+                                        headers=flat_headers(rng))
+        words += encoder.stream_words(data, number % 16)
+    return words, 0x0000, (32, 0, 0, 0)
+
+
+# Random spill at six lanes
+
+def random_block(rng, index):
+    area = area_of(index)
+    kind = rng.choice("ssoooe")
+    if kind == "e":
+        return dv.EOB_CODE
+    if kind == "s":
+        return encoder.codes_of_length(area - rng.randrange(4, area - 8), rng)
+    return encoder.codes_of_length(area + rng.randrange(1, 90), rng)
+
+
+def random_segment(rng):
+    while True:
+        bits = [random_block(rng, index) for index in range(dv.SEGMENT_BLOCKS)]
+        try:
+            encoder.arrange(bits)
+        except ValueError:
+            continue
+        return bits
+
+
+def lanes_random():
+    rng = random.Random(23)
+    format_register = 0x5A5A
+    words = []
+    for number in range(96):
+        stream = rng.randrange(16)
+        format_bit = (format_register >> stream) & 1
+        data = encoder.directed_segment(rng.randrange(dv.DIF_SEQUENCES[format_bit]),
+                                        rng.randrange(dv.SEGMENTS_PER_SEQUENCE), random_segment(rng),
+                                        qnos=[rng.randrange(16) for _ in range(5)], headers=flat_headers(rng))
+        words += encoder.stream_words(data, stream)
+    return words, format_register, (96, 0, 0, 0)
+
+
 CASES = {
     "workload": workload,
     "spill": spill,
@@ -346,16 +508,29 @@ CASES = {
     "right_edge": right_edge,
     "format_change": format_change,
     "modes": modes,
+    "pass3_long": pass3_long,
+    "pass3_rate": pass3_rate,
+    "lanes_random": lanes_random,
+}
+
+# Cases whose input the project keeps by hand, with their FORMAT and counters
+KEPT_INPUTS = {
+    "lane_cursor": (0x0200, (1, 0, 0, 0)),
 }
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog=COMMAND)
     parser.add_argument("--out", default="tests/cases", help="output directory")
+    parser.add_argument("--inputs", default="tests/cases", help="directory of the inputs kept by hand")
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     arguments = parser.parse_args(argv)
     os.makedirs(arguments.out, exist_ok=True)
-    for name in arguments.names or CASES:
+    for name in arguments.names or list(CASES) + list(KEPT_INPUTS):
+        if name in KEPT_INPUTS:
+            format_register, expect = KEPT_INPUTS[name]
+            write_expected(arguments.out, arguments.inputs, name, format_register, expect)
+            continue
         words, format_register, expect = CASES[name]()
         write_case(arguments.out, name, words, format_register, expect)
     return 0

@@ -231,7 +231,7 @@ def check_round_trip():
 
 
 def check_chains(directory):
-    for name in gen_cases.CASES:
+    for name in list(gen_cases.CASES) + list(gen_cases.KEPT_INPUTS):
         words, format_register = decoder.read_case(os.path.join(directory, name))
         writer = decoder.SegmentWriter(format_register)
         for stream, last, data in words:
@@ -249,9 +249,11 @@ def check_chains(directory):
 
 def check_regeneration(directory):
     with tempfile.TemporaryDirectory(dir=os.environ.get("TMPDIR", "/tmp")) as scratch:
-        gen_cases.main(["--out", scratch])
-        for name in gen_cases.CASES:
-            for extension in (".in", ".exp", ".cnt", ".fmt"):
+        gen_cases.main(["--out", scratch, "--inputs", directory])
+        names = [(name, (".in", ".exp", ".cnt", ".fmt")) for name in gen_cases.CASES]
+        names += [(name, (".exp", ".cnt", ".fmt")) for name in gen_cases.KEPT_INPUTS]
+        for name, extensions in names:
+            for extension in extensions:
                 committed = os.path.join(directory, name + extension)
                 check(os.path.exists(committed), "%s is missing" % committed)
                 check(filecmp.cmp(committed, os.path.join(scratch, name + extension), shallow=False),

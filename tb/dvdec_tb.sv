@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module dvdec_tb;
+module dvdec_tb #(
+  parameter int LANES = 3
+);
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -74,7 +76,9 @@ module dvdec_tb;
   logic        s_axi_rready = 1'b0;
   logic        irq;
 
-  dvdec dut (
+  dvdec #(
+    .LANES (LANES)
+  ) dut (
     .clk           (clk),
     .axi_clk       (axi_clk),
     .rst_n         (rst_n),
@@ -404,6 +408,7 @@ module dvdec_tb;
   logic [87:0] expect_words[$];
   int          expect_index = 0;
   int          mismatches = 0;
+  int          mismatch_words[$];
   int          extra_words = 0;
   longint      out_cycles[$];
   longint      last_out_cycle = 0;
@@ -490,6 +495,7 @@ module dvdec_tb;
       end
     end else if (word != expect_words[expect_index]) begin
       mismatches = mismatches + 1;
+      mismatch_words.push_back(expect_index);
       errors = errors + 1;
       if (mismatches <= 5) begin
         $display("error at cycle %0d: fs_ word %0d: addr %06h data %016h, expected addr %06h data %016h",
@@ -510,6 +516,38 @@ module dvdec_tb;
     end
     expect_index = 0;
     out_cycles.delete();
+    mismatch_words.delete();
+  endtask
+
+  // List the segments whose fs_ words differ, for a case of well-formed segments
+  task automatic report_segments(input string name);
+    int first;
+    int words;
+    int differ;
+    int first_differ;
+    int exact;
+    exact = 0;
+    for (int u = 0; u < case_starts.size(); u++) begin
+      first = output_words_before(u);
+      words = segment_output_words(u);
+      differ = 0;
+      first_differ = -1;
+      foreach (mismatch_words[i]) begin
+        if (mismatch_words[i] >= first && mismatch_words[i] < first + words) begin
+          differ = differ + 1;
+          if (first_differ < 0) begin
+            first_differ = mismatch_words[i] - first;
+          end
+        end
+      end
+      if (differ == 0) begin
+        exact = exact + 1;
+      end else begin
+        $display("%s: segment %0d, stream %0d: %0d of %0d words differ, the first at word %0d", name, u,
+                 unit_stream(u), differ, words, first_differ);
+      end
+    end
+    $display("%s: %0d of %0d segments exact", name, exact, case_starts.size());
   endtask
 
   task automatic check_output_complete(input string what);
@@ -850,29 +888,33 @@ module dvdec_tb;
   // Steady-state throughput: the clk cycles from the first fs_ word of segment 9 to the last
   // fs_ word of the last segment, both included, divided by the number of segments from 9 to
   // the last, rounded up. The first eight segments fill the pipeline and are left out.
-  task automatic run_workload();
+  task automatic measure_rate(input string name, input string figure_name);
     int     segments;
     int     first;
     longint span;
     longint figure;
-    cycle_limit = 200000;
-    run_case("workload");
     segments = case_starts.size();
     if (!case_error_free() || output_words_before(segments) != case_exp.size()) begin
-      fail($sformatf("workload: segment sizes give %0d fs_ words, the case has %0d", output_words_before(segments),
+      fail($sformatf("%s: segment sizes give %0d fs_ words, the case has %0d", name, output_words_before(segments),
                      case_exp.size()));
     end else if (segments <= 8 || out_cycles.size() != case_exp.size()) begin
-      fail("workload: too few segments or fs_ words to measure");
+      fail($sformatf("%s: too few segments or fs_ words to measure", name));
     end else begin
       first = output_words_before(8);
       span = out_cycles[out_cycles.size() - 1] - out_cycles[first] + 1;
       figure = (span + longint'(segments) - 9) / (longint'(segments) - 8);
-      $display("workload: %0d cycles for segments 9 to %0d", span, segments);
-      $display("FIGURE segment_cycles %0d", figure);
+      $display("%s: %0d cycles for segments 9 to %0d", name, span, segments);
+      $display("FIGURE %s %0d", figure_name, figure);
       if (figure > 1024) begin
-        fail($sformatf("workload: %0d cycles per segment, above 1024", figure));
+        fail($sformatf("%s: %0d cycles per segment, above 1024", name, figure));
       end
     end
+  endtask
+
+  task automatic run_workload();
+    cycle_limit = 200000;
+    run_case("workload");
+    measure_rate("workload", "segment_cycles");
   endtask
 
   task automatic run_spill();
@@ -1039,6 +1081,37 @@ module dvdec_tb;
   task automatic run_modes();
     cycle_limit = 100000;
     run_case("modes");
+  endtask
+
+  // Pass 3 on one lane over 1,150 to 2,048 spare bits, back to back
+  task automatic run_pass3_long();
+    cycle_limit = 60000;
+    run_case("pass3_long");
+    report_segments("pass3_long");
+  endtask
+
+  // Pass 3 of 966 to 984 bits in 3-bit codes in every segment, at full rate on both ports
+  task automatic run_pass3_rate();
+    cycle_limit = 80000;
+    run_case("pass3_rate");
+    report_segments("pass3_rate");
+    measure_rate("pass3_rate", "pass3_segment_cycles");
+  endtask
+
+  // Require six lanes, the only build in which this segment loses a donor cursor
+  task automatic run_lane_cursor();
+    cycle_limit = 20000;
+    if (LANES != 6) begin
+      missing_case($sformatf("lane_cursor: the bench is built with LANES = %0d, 6 expected", LANES));
+    end
+    run_case("lane_cursor");
+    report_segments("lane_cursor");
+  endtask
+
+  task automatic run_lanes_random();
+    cycle_limit = 150000;
+    run_case("lanes_random");
+    report_segments("lanes_random");
   endtask
 
   // Before each segment, with the source idle, FORMAT gets the case's value with the bit of the
@@ -1949,10 +2022,16 @@ module dvdec_tb;
   // Main
 
   initial begin
+    int lanes;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    $display("run %s, clk period %0.3f ns", test_name, period_ns);
+    $display("run %s, clk period %0.3f ns, LANES = %0d", test_name, period_ns, LANES);
+
+    // Check that the run list picked the binary built for its lanes
+    if ($value$plusargs("lanes=%d", lanes) && lanes != LANES) begin
+      fail($sformatf("+lanes=%0d given to a bench built with LANES = %0d", lanes, LANES));
+    end
     case (test_name)
       "workload": run_workload();
       "spill": run_spill();
@@ -1964,6 +2043,10 @@ module dvdec_tb;
       "regs": run_regs();
       "right_edge": run_right_edge();
       "modes": run_modes();
+      "pass3_long": run_pass3_long();
+      "pass3_rate": run_pass3_rate();
+      "lane_cursor": run_lane_cursor();
+      "lanes_random": run_lanes_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (aw_count != b_count || w_count != b_count || ar_count != r_count) begin

@@ -6,22 +6,7 @@ set -e
 build=build/bench
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# Build with the kit's functional SRAM models
-mkdir -p $build/logs
-echo "building $build/obj/dvdec_tb"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-  --timescale 1ns/1ps --top-module dvdec_tb -DFUNCTIONAL \
-  --Mdir $build/obj -o dvdec_tb \
-  $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-  $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-  tb/models/*.v rtl/*.sv tb/dvdec_tb.sv > $build/logs/build.log 2>&1 || {
-  tail -30 $build/logs/build.log
-  echo "build failed, see $build/logs/build.log"
-  exit 1
-}
-
-# Run the tests named on the command line, or all of them
+# Runs, each with its plusargs; +lanes=N picks the binary built with LANES = N (default 3)
 runs="+test=workload
 +test=spill
 +test=stalls +seed=1
@@ -32,19 +17,69 @@ runs="+test=workload
 +test=errors
 +test=regs
 +test=right_edge
-+test=modes"
++test=modes
++test=pass3_long
++test=pass3_rate
++test=lane_cursor +lanes=6
++test=lanes_random +lanes=6"
+
+# Keep the LANES = 3 binary where it always was
+object_dir() {
+  if [ "$1" = 3 ]; then
+    echo $build/obj
+  else
+    echo $build/obj_lanes$1
+  fi
+}
+
+run_lanes() {
+  lanes=$(echo "$1" | sed -n 's/.*+lanes=\([0-9]*\).*/\1/p')
+  echo ${lanes:-3}
+}
+
+# Skip runs not named on the command line
+selected() {
+  test=${1#+test=}
+  test=${test%% *}
+  [ -z "$2" ] || echo " $2 " | grep -q " $test "
+}
+
+# Build each LANES that a selected run needs, with the kit's functional SRAM models
+mkdir -p $build/logs
+built=""
+while read -r plusargs; do
+  selected "$plusargs" "$*" || continue
+  lanes=$(run_lanes "$plusargs")
+  case " $built " in
+    *" $lanes "*) continue ;;
+  esac
+  built="$built $lanes"
+  obj=$(object_dir $lanes)
+  log=$build/logs/build_lanes$lanes.log
+  echo "building $obj/dvdec_tb, LANES = $lanes"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    --timescale 1ns/1ps --top-module dvdec_tb -DFUNCTIONAL -GLANES=$lanes \
+    --Mdir $obj -o dvdec_tb \
+    $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    tb/models/*.v rtl/*.sv tb/dvdec_tb.sv > $log 2>&1 || {
+    tail -30 $log
+    echo "build failed, see $log"
+    exit 1
+  }
+done <<EOF1
+$runs
+EOF1
 
 failed=0
 total=0
 while read -r plusargs; do
-  test=${plusargs#+test=}
-  test=${test%% *}
-  if [ $# -gt 0 ] && ! echo " $* " | grep -q " $test "; then
-    continue
-  fi
+  selected "$plusargs" "$*" || continue
+  binary=$(object_dir $(run_lanes "$plusargs"))/dvdec_tb
   log=$build/logs/$(echo "$plusargs" | tr -d '+' | tr ' =' '_-').log
   start=$(date +%s.%N)
-  $build/obj/dvdec_tb $plusargs +period_ns=7.0 > $log 2>&1 || true
+  $binary $plusargs +period_ns=7.0 > $log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   last=$(grep -v "^- " $log | tail -1)
