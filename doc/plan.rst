@@ -890,6 +890,18 @@ expected files and checks the counters, interrupts and registers.
    * - ``axi_reset``
      - ``axi_rst_n`` alone in mid-traffic on a 625/50 stream, the exact release edge of the
        ready outputs and ``irq``
+   * - ``done_hold``
+     - one segment with the done interrupt enabled. STATUS is read while the segment is
+       received and decoded, then the last ``fs_`` word is held for 200 cycles while SEGMENTS,
+       INT_STATUS and STATUS are read and ``irq`` is sampled. Busy must read 1 from two cycles
+       after word 0 until the last word is taken. SEGMENTS, done and ``irq`` must stay 0 until
+       then, and SEGMENTS and done must be set two cycles after it and ``irq`` four.
+   * - ``reset_handshake``
+     - a read of ID, then a write of INT_ENABLE, presented just after an ``axi_clk`` edge, with
+       ``rst_n`` falling at 28 phases over the next two ``axi_clk`` periods. The ``clk`` edge at
+       which the registers take their reset values is found from the fall of ``irq``, which an
+       enabled ID error holds high. No handshake may come from that edge until the release,
+       and an access taken after the release must be served normally.
    * - ``errors``
      - framing errors (``in_last`` at words 97 and 102), an ID error, codeword errors
        (among them every Cb block of one segment, and two segments with an error in a donor

@@ -35,6 +35,22 @@ module dvdec_tb;
   localparam int STALL_CYCLES = 1500;
   localparam int STALL_BURST = 8;
   localparam logic [39:0] NON_VIDEO_WORD = {7'h01, 1'b1, 32'h0000_0000};
+  localparam int HOLD_CYCLES = 200;
+  localparam int RESET_PHASES = 28;
+  localparam int RESET_HOLD_EDGES = 8;
+  localparam string DONE_HOLD_CHECKS[11] = '{
+    "STATUS.busy 1 while the segment is received",
+    "STATUS.busy 1 while the segment is decoded",
+    "STATUS.busy 1 while the last word is held",
+    "SEGMENTS 0 before the last word is offered",
+    "SEGMENTS 0 while the last word is held",
+    "SEGMENTS 1 after the last word is taken",
+    "INT_STATUS.done 0 before the last word is offered",
+    "INT_STATUS.done 0 while the last word is held",
+    "INT_STATUS.done 1 after the last word is taken",
+    "irq low until the last word is taken",
+    "irq high after the last word is taken"
+  };
 
   // Ports
   logic        clk = 1'b0;
@@ -673,13 +689,18 @@ module dvdec_tb;
 
   task automatic axi_read(input logic [11:0] address, input bit now, output logic [31:0] data,
                           output logic [1:0] response);
-    bit taken;
     if (!now) begin
       axi_step();
     end
     s_axi_araddr = address;
     s_axi_arprot = 3'(random_word());
     s_axi_arvalid = 1'b1;
+    axi_read_finish(data, response);
+  endtask
+
+  // Finish a read whose address is presented
+  task automatic axi_read_finish(output logic [31:0] data, output logic [1:0] response);
+    bit taken;
     do begin
       @(posedge axi_clk);
       taken = s_axi_arvalid && s_axi_arready;
@@ -1403,6 +1424,390 @@ module dvdec_tb;
     expect_counters(counts, "axi_reset");
   endtask
 
+  // Samples of named checks, with where the first wrong one was seen
+  int     tally_samples[string];
+  int     tally_wrong[string];
+  longint tally_first[string];
+
+  function automatic void tally(input string check, input bit good, input longint at);
+    tally_samples[check] = tally_samples.exists(check) ? tally_samples[check] + 1 : 1;
+    if (!good) begin
+      if (!tally_wrong.exists(check)) begin
+        tally_wrong[check] = 0;
+        tally_first[check] = at;
+      end
+      tally_wrong[check] = tally_wrong[check] + 1;
+    end
+  endfunction
+
+  // Hold the last fs_ word of one segment for HOLD_CYCLES while SEGMENTS, INT_STATUS and STATUS
+  // are polled and irq is watched. STATUS alone is polled while the segment is received. A
+  // register read is placed at its register access, the clk edge after its handshake.
+  task automatic run_done_hold();
+    int          words;
+    int          turn;
+    longint      base;
+    longint      first_take;
+    longint      received;
+    longint      offered;
+    longint      left;
+    longint      access;
+    bit          polling;
+    bit          poll_all;
+    logic [31:0] data;
+    logic [11:0] address;
+    logic [11:0] polled[3];
+    longint      access_cycles[$];
+    logic [11:0] access_addresses[$];
+    logic [31:0] access_values[$];
+    longint      irq_cycles[$];
+    bit          irq_values[$];
+    string       check;
+    logic [15:0] counts[4];
+    cycle_limit = 20000;
+    load_case("workload");
+    if (!case_error_free() || case_starts.size() < 1) begin
+      missing_case("workload: a well-formed segment expected");
+    end
+    reset_both();
+    configure(case_fmt, 32'h1);
+    words = segment_output_words(0);
+    expect_output(0, words);
+    fs_hold_from = words - 1;
+    polled = '{REG_STATUS, REG_SEGMENTS, REG_INT_STATUS};
+    polling = 1'b1;
+    poll_all = 1'b0;
+    base = words_taken;
+    first_take = -1;
+    received = -1;
+    offered = -1;
+    left = -1;
+
+    fork
+      // Poll the registers
+      begin
+        turn = 0;
+        while (polling) begin
+          address = poll_all ? polled[turn] : REG_STATUS;
+          read_reg(address, data);
+          access_cycles.push_back(last_ar_cycle + 1);
+          access_addresses.push_back(address);
+          access_values.push_back(data);
+          turn = (turn + 1) % 3;
+        end
+      end
+
+      // Watch irq after every axi_clk edge
+      begin
+        while (polling) begin
+          @(posedge axi_clk);
+          @(negedge clk);
+          irq_cycles.push_back(cycle);
+          irq_values.push_back(irq);
+        end
+      end
+
+      // Send the segment and hold its last word
+      begin
+        send_units(0, 1);
+        while (words_taken == base) begin
+          @(negedge clk);
+        end
+        first_take = last_take_cycle;
+        while (words_taken < base + SEGMENT_WORDS) begin
+          @(negedge clk);
+        end
+        received = last_take_cycle;
+        poll_all = 1'b1;
+        $display("done_hold: words 0 to %0d taken at cycles %0d to %0d", SEGMENT_WORDS - 1, first_take,
+                 received);
+        while (!(expect_index == words - 1 && fs_valid)) begin
+          @(negedge clk);
+        end
+        offered = cycle;
+        $display("done_hold: fs_ word %0d offered at cycle %0d, fs_ready held low", words - 1, offered);
+        wait_cycle(offered + HOLD_CYCLES);
+        fs_hold_from = -1;
+        while (expect_index < words) begin
+          @(posedge clk);
+        end
+        left = out_cycles[words - 1];
+        $display("done_hold: fs_ word %0d taken at cycle %0d", words - 1, left);
+        wait_clocks(80);
+        polling = 1'b0;
+      end
+    join
+
+    if (left - offered < HOLD_CYCLES) begin
+      fail($sformatf("done_hold: the last fs_ word was held for %0d cycles only", left - offered));
+    end
+
+    // Judge every read against the reception and the last fs_ handshake. The STATUS flop may
+    // lag the segment writer by one cycle, so busy is judged from two cycles after word 0.
+    tally_samples.delete();
+    tally_wrong.delete();
+    tally_first.delete();
+    foreach (access_cycles[i]) begin
+      access = access_cycles[i];
+      data = access_values[i];
+      case (access_addresses[i])
+        REG_STATUS: begin
+          if (access >= first_take + 2 && access <= received) begin
+            tally("STATUS.busy 1 while the segment is received", data[0], access);
+          end else if (access > received && access < offered) begin
+            tally("STATUS.busy 1 while the segment is decoded", data[0], access);
+          end else if (access >= offered && access < left) begin
+            tally("STATUS.busy 1 while the last word is held", data[0], access);
+          end
+        end
+        REG_SEGMENTS: begin
+          if (access < offered) begin
+            tally("SEGMENTS 0 before the last word is offered", data == 32'h0, access);
+          end else if (access < left) begin
+            tally("SEGMENTS 0 while the last word is held", data == 32'h0, access);
+          end else if (access >= left + 2) begin
+            tally("SEGMENTS 1 after the last word is taken", data == 32'h1, access);
+          end
+        end
+        default: begin
+          if (access < offered) begin
+            tally("INT_STATUS.done 0 before the last word is offered", !data[0], access);
+          end else if (access < left) begin
+            tally("INT_STATUS.done 0 while the last word is held", !data[0], access);
+          end else if (access >= left + 2) begin
+            tally("INT_STATUS.done 1 after the last word is taken", data[0], access);
+          end
+        end
+      endcase
+    end
+
+    // Judge irq, which follows done at the next axi_clk edge
+    foreach (irq_cycles[i]) begin
+      if (irq_cycles[i] <= left) begin
+        tally("irq low until the last word is taken", !irq_values[i], irq_cycles[i]);
+      end else if (irq_cycles[i] >= left + 4) begin
+        tally("irq high after the last word is taken", irq_values[i], irq_cycles[i]);
+      end
+    end
+
+    // Report each check, failing those that went wrong or never ran
+    foreach (DONE_HOLD_CHECKS[i]) begin
+      check = DONE_HOLD_CHECKS[i];
+      if (!tally_samples.exists(check)) begin
+        fail($sformatf("done_hold: %s, not checked", check));
+      end else if (tally_wrong.exists(check)) begin
+        fail($sformatf("done_hold: %s, wrong in %0d of %0d samples, first at cycle %0d", check,
+                       tally_wrong[check], tally_samples[check], tally_first[check]));
+      end else begin
+        $display("done_hold: %s, %0d samples", check, tally_samples[check]);
+      end
+    end
+
+    drain();
+    check_output_complete("done_hold");
+    counts = '{16'd1, 16'd0, 16'd0, 16'd0};
+    expect_counters(counts, "done_hold");
+    expect_reg(REG_INT_STATUS, 32'h1, "done_hold, after the drain");
+    expect_irq(1'b1, "done_hold, after the drain");
+    expect_reg(REG_STATUS, 32'h0, "done_hold, idle");
+  endtask
+
+  // Present a read of ID, or a write of INT_ENABLE, just after an axi_clk edge P and assert
+  // rst_n at P + (step + 0.5) ns, scaled from 7.0 ns to the clk period, so the 28 steps cover two
+  // axi_clk periods on both clk phases. No handshake may come from the clk edge at which the
+  // registers take their reset values until rst_n is released. The bench sees that edge through
+  // irq, which an enabled ID error holds high and which falls at the first axi_clk edge after
+  // the registers are reset.
+  task automatic run_reset_handshake();
+    int          trials;
+    int          found;
+    int          edge_after_fall;
+    longint      reset_edge;
+    longint      next_axi;
+    longint      edge_cycles[$];
+    longint      first_edges[$];
+    longint      irq_lows[$];
+    longint      taken_cycles[$];
+    longint      release_cycles[$];
+    logic [1:0]  responses[$];
+    logic [31:0] values[$];
+    bit          write_trials[$];
+    bit          consistent;
+    longint      edge_cycle;
+    longint      first_edge;
+    longint      irq_low;
+    longint      taken;
+    longint      release_cycle;
+    logic [1:0]  response;
+    logic [31:0] value;
+    logic [31:0] expected;
+    real         fall_times[$];
+    bit          after_release;
+    bit          good;
+    string       kind;
+    cycle_limit = 60000;
+    reset_both();
+
+    for (int write_trial = 0; write_trial < 2; write_trial++) begin
+      for (int step = 0; step < RESET_PHASES; step++) begin
+        handshake_trial(write_trial != 0, step, edge_cycle, first_edge, irq_low, taken, release_cycle, response,
+                        value);
+        edge_cycles.push_back(edge_cycle);
+        first_edges.push_back(first_edge);
+        irq_lows.push_back(irq_low);
+        taken_cycles.push_back(taken);
+        release_cycles.push_back(release_cycle);
+        responses.push_back(response);
+        values.push_back(value);
+        write_trials.push_back(write_trial != 0);
+        fall_times.push_back((real'(step) + 0.5) * period_ns / 7.0);
+      end
+    end
+    trials = edge_cycles.size();
+
+    // Find the one clk edge after the fall that gives every trial its irq edge
+    edge_after_fall = 0;
+    found = 0;
+    for (int k = 1; k <= 8; k++) begin
+      consistent = 1'b1;
+      for (int t = 0; t < trials; t++) begin
+        reset_edge = first_edges[t] + k - 1;
+        next_axi = reset_edge + 2 - (reset_edge - edge_cycles[t]) % 2;
+        if (irq_lows[t] != next_axi) begin
+          consistent = 1'b0;
+        end
+      end
+      if (consistent) begin
+        edge_after_fall = k;
+        found = found + 1;
+      end
+    end
+    if (found != 1) begin
+      fail($sformatf("reset_handshake: %0d clk edge counts after the fall fit every irq edge, 1 expected", found));
+      return;
+    end
+    $display("reset_handshake: the registers take their reset values at clk edge %0d after rst_n falls",
+             edge_after_fall);
+
+    // Judge each trial's handshake and response against that edge. A handshake at the very
+    // edge at which the registers take their reset values counts as taken in reset, because
+    // their clear is asserted in the cycle that ends there.
+    tally_samples.delete();
+    tally_wrong.delete();
+    tally_first.delete();
+    for (int t = 0; t < trials; t++) begin
+      kind = write_trials[t] ? "write" : "read";
+      reset_edge = first_edges[t] + edge_after_fall - 1;
+      after_release = taken_cycles[t] > release_cycles[t];
+      $display("reset_handshake: %s, rst_n at P+%0.1f ns, reset at P+%0.1f, handshake at P+%0.1f, response %0d, %08h",
+               kind, fall_times[t], real'(reset_edge - edge_cycles[t]) * period_ns,
+               real'(taken_cycles[t] - edge_cycles[t]) * period_ns, responses[t], values[t]);
+      tally({kind, " taken before the registers' reset or after the release"},
+            taken_cycles[t] < reset_edge || after_release, longint'(t % RESET_PHASES));
+
+      // Expect a normal answer after the release, else OKAY or SLVERR with consistent data
+      if (after_release) begin
+        expected = write_trials[t] ? 32'h5 : ID_VALUE;
+        good = responses[t] == RESP_OKAY && values[t] == expected;
+      end else if (responses[t] == RESP_SLVERR) begin
+        good = values[t] == 32'h0;
+      end else begin
+        expected = write_trials[t] ? 32'h0 : ID_VALUE;
+        good = responses[t] == RESP_OKAY && values[t] == expected;
+      end
+      tally({kind, " response and data"}, good, longint'(t % RESET_PHASES));
+    end
+
+    // Report each check with the first phase that failed
+    foreach (tally_samples[check]) begin
+      if (tally_wrong.exists(check)) begin
+        fail($sformatf("reset_handshake: %s, wrong in %0d of %0d trials, first with rst_n at P+%0.1f ns", check,
+                       tally_wrong[check], tally_samples[check],
+                       (real'(tally_first[check]) + 0.5) * period_ns / 7.0));
+      end else begin
+        $display("reset_handshake: %s, %0d trials", check, tally_samples[check]);
+      end
+    end
+  endtask
+
+  // One trial: arm the ID error interrupt, present the access, assert and release rst_n, finish
+  // the access. Returns the edge P, the first clk edge after the fall, the first axi_clk edge
+  // with irq low, the handshake and release cycles, the response, and the read data or the
+  // INT_ENABLE value read back after the reset.
+  task automatic handshake_trial(input bit write_trial, input int step, output longint edge_cycle,
+                                 output longint first_edge, output longint irq_low, output longint taken,
+                                 output longint release_cycle, output logic [1:0] response,
+                                 output logic [31:0] value);
+    real fall_ns;
+    real present_ns;
+    write_reg(REG_INT_ENABLE, 32'h4);
+    write_reg(REG_CONTROL, 32'h1);
+
+    // Raise an ID error: the first word ends the hunt, the second is no segment start
+    send_queue.push_back(NON_VIDEO_WORD);
+    send_queue.push_back(NON_VIDEO_WORD);
+    wait_sent();
+    expect_irq(1'b1, $sformatf("reset_handshake, step %0d, before the reset", step));
+
+    fall_ns = (real'(step) + 0.5) * period_ns / 7.0;
+    present_ns = period_ns / 70.0;
+    @(posedge axi_clk);
+    edge_cycle = cycle;
+    first_edge = edge_cycle + longint'($ceil(fall_ns / period_ns));
+    irq_low = -1;
+    /* verilator lint_off ZERODLY */
+    #(present_ns);
+    /* verilator lint_on ZERODLY */
+    if (write_trial) begin
+      s_axi_awaddr = REG_INT_ENABLE;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = 32'h5;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = REG_ID;
+      s_axi_arvalid = 1'b1;
+    end
+    fork
+      begin
+        if (write_trial) begin
+          axi_write_finish(response);
+          value = 32'h0;
+        end else begin
+          axi_read_finish(value, response);
+        end
+      end
+      begin
+        /* verilator lint_off ZERODLY */
+        #(fall_ns - present_ns);
+        /* verilator lint_on ZERODLY */
+        rst_n = 1'b0;
+        repeat (RESET_HOLD_EDGES) begin
+          @(posedge axi_clk);
+        end
+        @(negedge clk);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+      end
+
+      // Find the first axi_clk edge that leaves irq low
+      begin
+        repeat (RESET_HOLD_EDGES) begin
+          @(posedge axi_clk);
+          @(negedge clk);
+          if (irq_low < 0 && !irq) begin
+            irq_low = cycle;
+          end
+        end
+      end
+    join
+    taken = write_trial ? last_aw_cycle : last_ar_cycle;
+    if (write_trial) begin
+      read_reg(REG_INT_ENABLE, value);
+    end
+    wait_clocks(8);
+  endtask
+
   // Send the errors case one unit at a time, then race a set against a clear
   task automatic run_errors();
     logic [15:0] previous[4];
@@ -1960,6 +2365,8 @@ module dvdec_tb;
       "format": run_format();
       "reset": run_reset();
       "axi_reset": run_axi_reset();
+      "done_hold": run_done_hold();
+      "reset_handshake": run_reset_handshake();
       "errors": run_errors();
       "regs": run_regs();
       "right_edge": run_right_edge();

@@ -29,6 +29,8 @@ runs="+test=workload
 +test=format
 +test=reset
 +test=axi_reset
++test=done_hold
++test=reset_handshake
 +test=errors
 +test=regs
 +test=right_edge
