@@ -1641,7 +1641,6 @@ module dvdec_tb;
     logic [1:0]  response;
     logic [31:0] value;
     logic [31:0] expected;
-    real         fall_times[$];
     bit          after_release;
     bit          good;
     string       kind;
@@ -1660,7 +1659,10 @@ module dvdec_tb;
         responses.push_back(response);
         values.push_back(value);
         write_trials.push_back(write_trial != 0);
-        fall_times.push_back((real'(step) + 0.5) * period_ns / 7.0);
+        kind = write_trial != 0 ? "write" : "read";
+        $display("reset_handshake: %s, rst_n at P+%0.1f ns, irq low from P+%0.1f, taken at P+%0.1f, response %0d, %08h",
+                 kind, (real'(step) + 0.5) * period_ns / 7.0,
+                 real'(irq_low - edge_cycle) * period_ns, real'(taken - edge_cycle) * period_ns, response, value);
       end
     end
     trials = edge_cycles.size();
@@ -1699,9 +1701,6 @@ module dvdec_tb;
       kind = write_trials[t] ? "write" : "read";
       reset_edge = first_edges[t] + edge_after_fall - 1;
       after_release = taken_cycles[t] > release_cycles[t];
-      $display("reset_handshake: %s, rst_n at P+%0.1f ns, reset at P+%0.1f, handshake at P+%0.1f, response %0d, %08h",
-               kind, fall_times[t], real'(reset_edge - edge_cycles[t]) * period_ns,
-               real'(taken_cycles[t] - edge_cycles[t]) * period_ns, responses[t], values[t]);
       tally({kind, " taken before the registers' reset or after the release"},
             taken_cycles[t] < reset_edge || after_release, longint'(t % RESET_PHASES));
 
