@@ -57,7 +57,7 @@ ci-flow: floorplan-check-place scan-shift
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff-early
 
-ci: model-check unit reset-cone-check eco-rounds-bad ci-signoff ci-flow early
+ci: model-check bench unit reset-cone-check eco-rounds-bad ci-signoff ci-flow early
 
 # Whole sign-off from a clean checkout, with the project's own checks
 # Every item runs even when an earlier one failed. The checks get the built stages as made (-o),
