@@ -126,7 +126,10 @@ and decodes one codeword a cycle. Only the window head, the code length and the 
 are in that loop. Events leave the lane one cycle after decode into a staging word, and the
 event writer grants the single event-store write port to one lane a cycle, round robin.
 
-In passes 2 and 3 a lane asks the spill allocator for up to 32 bits at a time. The allocator
+In passes 2 and 3 a lane asks the spill allocator for bits whenever fewer than 32 are granted
+ahead of its head, and asks for enough to bring them to 48, the most that its window takes in
+those passes. A request for a few bits would give a fragment that holds one of the lane's four
+tags, and a lane with fewer than two free tags cannot ask. The allocator
 makes one hop a cycle: it picks the first block with spare bits in the job's scope as a one-hot
 (macroblock first, then block), reads its entry, subtracts the bits taken and writes the entry
 back. Every entry compares its own spare-bit count with the job's need while the search runs, so

@@ -550,7 +550,9 @@ module dvdec_lane (
   assign free_tags = 3'(TAGS) - tag_count;
   assign request_valid = spill && (state == RUN) && !request_busy && !scope_empty &&
                          (free_tags >= 3'd2) && (granted_ahead < 10'd32);
-  assign request_need = 6'd32 - granted_ahead[5:0];
+  // Top the granted bits up to 48, not 32, so that a request is rarely for a few bits whose
+  // fragment would hold a tag and keep the lane from asking again
+  assign request_need = 6'd48 - granted_ahead[5:0];
   assign request_slots = free_tags - 3'd1;
   assign request_scope = scope;
 

@@ -906,9 +906,11 @@ module dvdec_tb #(
 
   // Runs
 
-  // Steady-state throughput: the clk cycles from the first fs_ word of segment 9 to the last
-  // fs_ word of the last segment, both included, divided by the number of segments from 9 to
-  // the last, rounded up. The first eight segments fill the pipeline and are left out.
+  // Steady-state throughput: the clk cycles from the last fs_ word of segment 8 to the last
+  // fs_ word of the last segment, divided by the number of segments from 9 to the last, rounded
+  // up. The first eight segments fill the pipeline and are left out. Both ends are taken at the
+  // same point of a segment, because a span from a segment's first word to another's last
+  // would count one segment's output time against one period and read low.
   task automatic measure_rate(input string name, input string figure_name);
     int     segments;
     int     first;
@@ -921,8 +923,8 @@ module dvdec_tb #(
     end else if (segments <= 8 || out_cycles.size() != case_exp.size()) begin
       fail($sformatf("%s: too few segments or fs_ words to measure", name));
     end else begin
-      first = output_words_before(8);
-      span = out_cycles[out_cycles.size() - 1] - out_cycles[first] + 1;
+      first = output_words_before(8) - 1;
+      span = out_cycles[out_cycles.size() - 1] - out_cycles[first];
       figure = (span + longint'(segments) - 9) / (longint'(segments) - 8);
       $display("%s: %0d cycles for segments 9 to %0d", name, span, segments);
       $display("FIGURE %s %0d", figure_name, figure);
