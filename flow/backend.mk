@@ -28,8 +28,12 @@ finish: eco
 	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco.odb,$(OPENROAD) -exit flow/finish.tcl,$(FLOW_BUILD)/final.odb)
 
 # Extraction of the finished database, nominal and scaled to each corner as the ECO's
+# The clock report and the hand-off views read final_slow.spef and final_fast.spef.
+EXTRACT_STEM := $(FLOW_BUILD)/final
+extract_stage = $(call flow_stage,extract,flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/final.odb,EXTRACT_DB=$(FLOW_BUILD)/final.odb EXTRACT_SPEF=$(EXTRACT_STEM) $(OPENROAD) -exit flow/extract.tcl,$(EXTRACT_STEM)_fast.spef)
+
 extract: finish
-	$(call flow_stage,extract,flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/final.odb,EXTRACT_DB=$(FLOW_BUILD)/final.odb EXTRACT_SPEF=$(FLOW_BUILD)/final $(OPENROAD) -exit flow/extract.tcl,$(FLOW_BUILD)/final_fast.spef)
+	$(extract_stage)
 
 # The ECO's extraction against the sign-off's SPEF of the finished database, and the check on
 # SPEF without the corner scaling
@@ -81,21 +85,23 @@ clock-tree: cts
 	CLOCK_DB=$(FLOW_BUILD)/cts.odb $(OPENROAD) -exit scripts/clock_tree.tcl
 
 # Hand-off views in $(FLOW_BUILD)/views, one corner or mode a session, then their check
-# Each model is held against the routed STA of its own corner (scripts/views_sta.tcl).
+# The models, the mode views and the check's routed STA (scripts/views_sta.tcl) all read the
+# extract stage's SPEF of each corner, and each SPEF view is a copy of it.
 # tests/cases/views_bad.sh spoils copies of the views and passes only when the check fails on each.
 VIEW_DIR := $(FLOW_BUILD)/views
 VIEW_THREADS ?= 4
 export VIEW_THREADS
 
 define view_stages
-	$(call flow_stage,views_slow,flow/views_corner.tcl $(FLOW_COMMON) constraints/dvdec_func.sdc $(FLOW_BUILD)/final.odb,VIEW_CORNER=slow $(OPENROAD) -exit flow/views_corner.tcl,$(VIEW_DIR)/dvdec_slow.lib)
-	$(call flow_stage,views_fast,flow/views_corner.tcl $(FLOW_COMMON) constraints/dvdec_func.sdc $(FLOW_BUILD)/final.odb,VIEW_CORNER=fast $(OPENROAD) -exit flow/views_corner.tcl,$(VIEW_DIR)/dvdec_fast.lib)
-	$(call flow_stage,views_func,flow/views_mode.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/final.odb $(VIEW_DIR)/dvdec_slow.spef $(VIEW_DIR)/dvdec_fast.spef,VIEW_MODE=func $(OPENROAD) -exit flow/views_mode.tcl,$(VIEW_DIR)/dvdec_func.sdc)
-	$(call flow_stage,views_shift,flow/views_mode.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/final.odb $(VIEW_DIR)/dvdec_slow.spef $(VIEW_DIR)/dvdec_fast.spef,VIEW_MODE=shift $(OPENROAD) -exit flow/views_mode.tcl,$(VIEW_DIR)/dvdec_shift.sdc)
+	$(extract_stage)
+	$(call flow_stage,views_slow,flow/views_corner.tcl $(FLOW_COMMON) constraints/dvdec_func.sdc $(FLOW_BUILD)/final.odb $(EXTRACT_STEM)_slow.spef,VIEW_CORNER=slow $(OPENROAD) -exit flow/views_corner.tcl,$(VIEW_DIR)/dvdec_slow.lib)
+	$(call flow_stage,views_fast,flow/views_corner.tcl $(FLOW_COMMON) constraints/dvdec_func.sdc $(FLOW_BUILD)/final.odb $(EXTRACT_STEM)_fast.spef,VIEW_CORNER=fast $(OPENROAD) -exit flow/views_corner.tcl,$(VIEW_DIR)/dvdec_fast.lib)
+	$(call flow_stage,views_func,flow/views_mode.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/final.odb $(EXTRACT_STEM)_slow.spef $(EXTRACT_STEM)_fast.spef,VIEW_MODE=func $(OPENROAD) -exit flow/views_mode.tcl,$(VIEW_DIR)/dvdec_func.sdc)
+	$(call flow_stage,views_shift,flow/views_mode.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/final.odb $(EXTRACT_STEM)_slow.spef $(EXTRACT_STEM)_fast.spef,VIEW_MODE=shift $(OPENROAD) -exit flow/views_mode.tcl,$(VIEW_DIR)/dvdec_shift.sdc)
 	$(call flow_stage,views_layout,flow/views.tcl flow/views_gaps.py $(FLOW_COMMON) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v,KLAYOUT=$(KLAYOUT) $(OPENROAD) -exit flow/views.tcl,$(VIEW_DIR)/dvdec.lef)
-	$(call flow_stage,views_sta_slow,scripts/views_sta.tcl $(FLOW_COMMON) constraints/dvdec_func.sdc $(FLOW_BUILD)/final.odb $(VIEW_DIR)/dvdec_slow.spef $(VIEW_DIR)/dvdec_func.sdc,VIEW_CORNER=slow $(OPENROAD) -exit scripts/views_sta.tcl,$(FLOW_BUILD)/views_check/sta_slow.txt)
-	$(call flow_stage,views_sta_fast,scripts/views_sta.tcl $(FLOW_COMMON) constraints/dvdec_func.sdc $(FLOW_BUILD)/final.odb $(VIEW_DIR)/dvdec_fast.spef $(VIEW_DIR)/dvdec_func.sdc,VIEW_CORNER=fast $(OPENROAD) -exit scripts/views_sta.tcl,$(FLOW_BUILD)/views_check/sta_fast.txt)
-	$(PYTHON) scripts/check_views.py $(VIEW_DIR) $(FLOW_BUILD)/final.def --sta $(FLOW_BUILD)/views_check
+	$(call flow_stage,views_sta_slow,scripts/views_sta.tcl $(FLOW_COMMON) constraints/dvdec_func.sdc $(FLOW_BUILD)/final.odb $(EXTRACT_STEM)_slow.spef $(VIEW_DIR)/dvdec_func.sdc,VIEW_CORNER=slow $(OPENROAD) -exit scripts/views_sta.tcl,$(FLOW_BUILD)/views_check/sta_slow.txt)
+	$(call flow_stage,views_sta_fast,scripts/views_sta.tcl $(FLOW_COMMON) constraints/dvdec_func.sdc $(FLOW_BUILD)/final.odb $(EXTRACT_STEM)_fast.spef $(VIEW_DIR)/dvdec_func.sdc,VIEW_CORNER=fast $(OPENROAD) -exit scripts/views_sta.tcl,$(FLOW_BUILD)/views_check/sta_fast.txt)
+	$(PYTHON) scripts/check_views.py $(VIEW_DIR) $(FLOW_BUILD)/final.def --sta $(FLOW_BUILD)/views_check --extraction $(EXTRACT_STEM)
 	tests/cases/views_bad.sh $(FLOW_BUILD)
 endef
 
@@ -103,6 +109,6 @@ views: finish gds
 	$(view_stages)
 
 # The same views of a finished database already in FLOW_BUILD (final.odb, final.def, final.gds and
-# final.v), without the stages that made it
+# final.v), without the stages that made it, and with its extraction unless that is up to date
 views-final:
 	$(view_stages)

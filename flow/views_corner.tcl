@@ -18,20 +18,14 @@ foreach lib [corner_libs $corner] {
   read_liberty -corner $corner $lib
 }
 
-# Extract the wires with the kit's rules
-# The kit's rules hold a single process model, so both corners get the same wire values.
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-
-# Write the wires and time with them
-# write_spef only warns when nothing was extracted, so an earlier file is removed first.
-set spef $view_dir/${design}_$corner.spef
-file delete $spef
-write_spef $spef
-if {![file exists $spef]} {
-  error "no wires extracted from $build_dir/final.odb"
+# Time with the flow's extraction of this corner and hand it off as it is
+set extraction $build_dir/final_$corner.spef
+if {![file exists $extraction]} {
+  error "no $extraction, which the extract stage writes"
 }
-read_spef -corner $corner $spef
+read_spef -corner $corner $extraction
+set spef $view_dir/${design}_$corner.spef
+file copy -force $extraction $spef
 
 # Copy the functional mode without its driving cells
 # write_timing_model would count the driving cell into every arc, so the model's copy leaves it out.

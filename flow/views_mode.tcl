@@ -1,5 +1,5 @@
 # Constraints view of one mode
-# Run as: VIEW_MODE=func openroad -exit flow/views_mode.tcl, after both corners' views
+# Run as: VIEW_MODE=func openroad -exit flow/views_mode.tcl, after the extract stage
 source flow/common.tcl
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 set mode_sdcs [dict create func $func_sdc shift $shift_sdc]
@@ -9,12 +9,12 @@ if {![dict exists $mode_sdcs $mode]} {
 set mode_sdc [dict get $mode_sdcs $mode]
 set view_dir $build_dir/views
 
-# Open the finished block with both corners and their extracted wires
+# Open the finished block with both corners and the flow's extraction of each
 set_thread_count [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS) : 4}]
 read_db $build_dir/final.odb
 read_corner_libs
 foreach corner $corner_names {
-  read_spef -corner $corner $view_dir/${design}_$corner.spef
+  read_spef -corner $corner $build_dir/final_$corner.spef
 }
 
 # Resolve the mode against the built tree and write it out

@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import filecmp
 import os
 import re
 import sys
@@ -194,8 +195,9 @@ def liberty_cell(path, failures, name):
 
 
 def read_sta(path):
-    """Figures of views_sta.tcl: capacitance, setup, hold and output lines by port."""
-    figures = {"capacitance": {}, "setup": {}, "hold": {}, "output": {}, "unclocked": set(), "corner": None}
+    """Figures of views_sta.tcl: its corner and SPEF, and capacitance, setup, hold and output lines by port."""
+    figures = {"capacitance": {}, "setup": {}, "hold": {}, "output": {}, "unclocked": set(), "corner": None,
+               "parasitics": None}
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -203,6 +205,8 @@ def read_sta(path):
                 continue
             if words[0] == "corner":
                 figures["corner"] = words[1]
+            elif words[0] == "parasitics" and len(words) == 2:
+                figures["parasitics"] = words[1]
             elif words[0] == "capacitance":
                 figures["capacitance"][words[1]] = float(words[2])
             elif words[0] == "unclocked":
@@ -450,8 +454,12 @@ def main():
     parser.add_argument("views", help="folder of the hand-off views")
     parser.add_argument("def_file", help="final DEF of the block, for the die size")
     parser.add_argument("--sta", help="folder of scripts/views_sta.tcl figures (default: views_check beside the views)")
+    parser.add_argument("--extraction", help="stem of the extract stage's STEM_slow.spef and STEM_fast.spef"
+                        " (default: final beside the views)")
     arguments = parser.parse_args()
-    sta_dir = arguments.sta or os.path.join(os.path.dirname(os.path.abspath(arguments.views)), "views_check")
+    build_dir = os.path.dirname(os.path.abspath(arguments.views))
+    sta_dir = arguments.sta or os.path.join(build_dir, "views_check")
+    extraction = arguments.extraction or os.path.join(build_dir, "final")
     failures = []
 
     def view(name):
@@ -531,16 +539,36 @@ def main():
         except ValueError as error:
             failures.append(str(error))
             continue
+
+        # Check that the STA timed the flow's extraction of this corner
+        spef = f"{extraction}_{corner}.spef"
+        if sta["parasitics"] is None:
+            failures.append(f"{figures} does not name the SPEF that it was timed on")
+        elif not (os.path.isfile(sta["parasitics"]) and os.path.isfile(spef) and os.path.samefile(sta["parasitics"], spef)):
+            failures.append(f"the STA figures for {name} were timed on {sta['parasitics']}, not the flow's extraction {spef}")
+        else:
+            print(f"Views: {name} held against the routed STA on {spef}", flush=True)
         check_liberty(corner, model, sta, failures, port_clocks(view("dvdec_func.sdc")) if view("dvdec_func.sdc") else {})
 
-    # Check the parasitics and the modes
+    # Check that each SPEF view is the flow's extraction of its corner
     for corner in CORNERS:
         path = view(f"dvdec_{corner}.spef")
-        if path:
-            with open(path) as text:
-                head = text.read(4096)
-            if not re.search(rf'^\*DESIGN\s+"{DESIGN}"', head, re.M):
-                failures.append(f"dvdec_{corner}.spef is not a SPEF of {DESIGN}")
+        if not path:
+            continue
+        with open(path) as text:
+            head = text.read(4096)
+        if not re.search(rf'^\*DESIGN\s+"{DESIGN}"', head, re.M):
+            failures.append(f"dvdec_{corner}.spef is not a SPEF of {DESIGN}")
+        spef = f"{extraction}_{corner}.spef"
+        unit = re.search(r"^\*C_UNIT\s.*$", head, re.M)
+        if not os.path.isfile(spef):
+            failures.append(f"no flow extraction {spef} to hold dvdec_{corner}.spef against")
+        elif not filecmp.cmp(path, spef, shallow=False):
+            failures.append(f"dvdec_{corner}.spef differs from the flow's extraction {spef}")
+        else:
+            print(f"Views: dvdec_{corner}.spef is the flow's extraction {spef} ({unit.group(0) if unit else 'no *C_UNIT'})", flush=True)
+
+    # Check the modes
     for mode in MODES:
         if view(f"dvdec_{mode}.sdc"):
             check_sdc(mode, view(f"dvdec_{mode}.sdc"), failures)

@@ -8,7 +8,7 @@ if {$corner ni $corner_names} {
 set view_dir $build_dir/views
 set check_dir $build_dir/views_check
 file mkdir $check_dir
-set spef $view_dir/${design}_$corner.spef
+set spef [file normalize $build_dir/final_$corner.spef]
 set mode_view $view_dir/${design}_func.sdc
 foreach file [list $build_dir/final.odb $spef $mode_view] {
   if {![file exists $file]} {
@@ -17,7 +17,7 @@ foreach file [list $build_dir/final.odb $spef $mode_view] {
   }
 }
 
-# Open the routed block at one corner with the extracted wires
+# Open the routed block at one corner with the flow's extraction
 set_thread_count [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS) : 4}]
 read_db $build_dir/final.odb
 define_corners $corner
@@ -96,6 +96,7 @@ proc worst_path {side edge direction port} {
 # Write the figures of every port
 set report [open $check_dir/sta_$corner.txt w]
 puts $report "corner $corner"
+puts $report "parasitics $spef"
 set ports 0
 set arcs 0
 foreach port [concat [all_inputs] [all_outputs]] {

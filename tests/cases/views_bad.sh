@@ -3,7 +3,7 @@
 #
 # Usage: tests/cases/views_bad.sh [flow build folder]
 #   default build/flow, whose views/ must already pass scripts/check_views.py against the STA
-#   figures in views_check/
+#   figures in views_check/ and the extraction in final_slow.spef and final_fast.spef
 # Passes when the check fails on each spoiled copy with the matching message.
 
 set -u
@@ -25,7 +25,7 @@ run_case() {
   done
   rm $work/$1/$2
   cat > $work/$1/$2
-  python3 scripts/check_views.py $work/$1 $build/final.def --sta $sta > $work/$1.log 2>&1
+  python3 scripts/check_views.py $work/$1 $build/final.def --sta $sta --extraction $build/final > $work/$1.log 2>&1
   if [ $? -eq 0 ]; then
     echo "views_bad: FAIL, the check passed with $2 spoiled ($1)"
     status=1
@@ -41,7 +41,7 @@ run_case() {
 # Check the good views first
 mkdir -p $work
 sta=$figures
-if ! python3 scripts/check_views.py $views $build/final.def --sta $sta > $work/good.log 2>&1; then
+if ! python3 scripts/check_views.py $views $build/final.def --sta $sta --extraction $build/final > $work/good.log 2>&1; then
   echo "views_bad: FAIL, the good views in $views do not pass"
   cat $work/good.log
   exit 1
@@ -118,6 +118,21 @@ awk -v port="$port" 'index($0, "pin(\"" port "\")") { pin = 1 } pin && /^ *capac
   $views/dvdec_slow.lib > $work/pin_capacitance.lib
 echo "views_bad: pin_capacitance: $port, $(grep -A2 -F "pin(\"$port\")" $views/dvdec_slow.lib | grep -o 'capacitance : [0-9.]*') in the model"
 run_case pin_capacitance dvdec_slow.lib "dvdec_slow.lib $port clock-to-output" < $work/pin_capacitance.lib
+
+# Give the slow SPEF view nominal capacitance
+sed 's/^\*C_UNIT .*/*C_UNIT 1 PF/' $views/dvdec_slow.spef > $work/nominal.spef
+echo "views_bad: nominal_spef: $(grep -m1 '^\*C_UNIT' $views/dvdec_slow.spef) made $(grep -m1 '^\*C_UNIT' $work/nominal.spef)"
+run_case nominal_spef dvdec_slow.spef "dvdec_slow.spef differs from the flow's extraction" < $work/nominal.spef
+rm -f $work/nominal.spef $work/nominal_spef/dvdec_slow.spef
+
+# Hold the good models against STA figures timed on the nominal extraction
+sta=$work/nominal_figures
+rm -rf $sta
+mkdir -p $sta
+cp $figures/sta_fast.txt $sta/
+sed "s|^parasitics .*|parasitics $(realpath -m $build/final.spef)|" $figures/sta_slow.txt > $sta/sta_slow.txt
+run_case nominal_sta dvdec_func.sdc "the STA figures for dvdec_slow.lib were timed on" < $views/dvdec_func.sdc
+sta=$figures
 
 # Hold the good models against missing STA figures
 sta=$work/no_figures
