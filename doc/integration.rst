@@ -260,7 +260,9 @@ Hand-off views
 ``make views`` writes the views of the finished block to ``build/flow/views`` after the whole
 flow. ``make views-final FLOW_BUILD=folder`` makes them from a finished database already in
 that folder (``final.odb``, ``final.def``, ``final.gds`` and ``final.v``) without running
-the stages before it. Each timing model and each mode is written in a session of its own.
+the stages before it. Both targets run the extract stage first, unless its SPEF files are up
+to date, and every timing view is made from them. Each timing model and each mode is written
+in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -296,12 +298,37 @@ the stages before it. Each timing model and each mode is written in a session of
        the slow corner's clock-to-output, which is why each corner has its own session.
    * - ``dvdec_slow.spef``, ``dvdec_fast.spef``
      - slow, fast
-     - The routed wires, extracted by OpenRCX with the kit's rules as in the flow. The rules
-       hold one process model, so both files carry the same values.
+     - The routed wires of that corner, copied from the extract stage's file.
    * - ``dvdec_func.sdc``, ``dvdec_shift.sdc``
      - ``func``, ``shift``
      - The block's constraints, written by OpenSTA after the clock tree. Port delays name
        the reference register of this netlist, so they are valid for it only.
+
+The extract stage (``make extract``) is the extraction that the ECO and the clock report also
+use. OpenRCX extracts the routed database with the kit's rules, and the cut resistances are
+taken from the kit's technology LEF, because the database carries the platform's via values
+(a tenth of the kit's). The rules hold one process model, so the corners differ from the
+nominal extraction in wire capacitance alone, by the same factors as the sign-off's SPEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Corner
+     - Extraction
+     - Capacitance
+     - Resistance
+   * - slow
+     - ``final_slow.spef``
+     - nominal times 1.12
+     - nominal
+   * - fast
+     - ``final_fast.spef``
+     - nominal times 0.88
+     - nominal
+
+The factor is carried by the unit line of each file (``*C_UNIT 1.12 PF``) and not by the
+values, so your tools must apply the SPEF's units.
 
 The models leave out the derates, the clock uncertainty, the input drivers and the output
 loads, which your top-level constraints must supply. Their setup and hold values are scalars
@@ -312,19 +339,25 @@ arcs.
 ``make views`` checks the views with ``scripts/check_views.py``. Every LEF pin shape must
 match a pin shape and label of the GDS on the same layer, every drawn shape of the GDS on
 Metal1 to Metal5 and TopMetal1 must lie under an obstruction or a pin, and the GDS must draw
-nothing on TopMetal2. The netlist's ports must equal the LEF's signal pins. Each model is
-held against the routed STA of its own corner (``scripts/views_sta.tcl``, ports at 0 ns
-against their clock, no derates or uncertainty), with 5 ps on setup and hold and 20 ps on
-clock-to-output. Each output pin of a model carries the capacitance of the block's own net to
+nothing on TopMetal2. The netlist's ports must equal the LEF's signal pins. Each SPEF view
+must be identical to the extract stage's file of its corner. Each model is held against the
+routed STA of its own corner on that file (``scripts/views_sta.tcl``, ports at 0 ns against
+their clock, no derates or uncertainty), with 5 ps on setup and hold and 20 ps on
+clock-to-output. The STA figures name the SPEF that they were timed on, and the check fails
+on any other. Each output pin of a model carries the capacitance of the block's own net to
 the port, and the clock-to-output tables run over the total capacitance on the pin, so your
 tools read them at your load plus the pin's capacitance, and the check does the same at the
 10 fF of the constraints. The tolerance covers the model's interpolation between its load
 points of 1 fF and 94 fF. ``tests/cases/views_bad.sh`` spoils copies of the views and passes
 only when the check fails on each.
 
-The views that ``make signoff`` wrote at b7e0dc8 pass the check. All 364 setup and hold values
-of each model match the routed STA to 0.1 ps, and the 252 clock-to-output values to 17.1 ps
-(slow) and 6.8 ps (fast). In the same run the check failed on each of the 13 spoiled copies.
+The views that ``make signoff`` wrote at b7e0dc8, from which the tables of this note come,
+were made on an extraction of their own, with the platform's via values and nominal
+capacitance at both corners. They passed the check of that commit, which timed the same files.
+All 364 setup and hold values of each model matched the routed STA to 0.1 ps, and the 252
+clock-to-output values to 17.1 ps (slow) and 6.8 ps (fast). In the same run the check failed on
+each of the 13 spoiled copies. Views on the flow's extraction have not yet been made from a
+finished database, so this note has no figures of them.
 
 Refreshing the figures
 ----------------------
@@ -359,8 +392,8 @@ Open items
   report now judges the finished database with the flow's extraction of each corner, and this
   note has no figure from it yet.
 - The models carry no on-chip variation and no slew dependence at the inputs.
-- The kit's extraction rules have one process model, so the slow corner is timed with nominal
-  wires rather than the worst case.
+- The kit's extraction rules have one process model, so wire resistance is nominal at both
+  corners and only the capacitance is scaled (see Hand-off views).
 - Scan capture has no constraints of its own. Only ``func`` and ``shift`` are timed.
 - ``scan_out[7]`` is driven by an ``axi_clk`` flop at the end of chain 7, while the ``func``
   constraints time every scan output on ``clk``. The models give its arc against ``axi_clk``,
