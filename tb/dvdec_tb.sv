@@ -92,9 +92,7 @@ module dvdec_tb #(
   logic        s_axi_rready = 1'b0;
   logic        irq;
 
-  dvdec #(
-    .LANES (LANES)
-  ) dut (
+  dvdec dut (
     .clk           (clk),
     .axi_clk       (axi_clk),
     .rst_n         (rst_n),
@@ -2433,6 +2431,9 @@ module dvdec_tb #(
       test_name = "workload";
     end
     $display("run %s, clk period %0.3f ns, LANES = %0d", test_name, period_ns, LANES);
+    if (dut.LANES != LANES) begin
+      fail($sformatf("bench built for LANES = %0d around a design with LANES = %0d", LANES, dut.LANES));
+    end
 
     // Check that the run list picked the binary built for its lanes
     if ($value$plusargs("lanes=%d", lanes) && lanes != LANES) begin

@@ -59,13 +59,27 @@ while read -r plusargs; do
   obj=$(object_dir $lanes)
   log=$build/logs/build_lanes$lanes.log
   echo "building $obj/dvdec_tb, LANES = $lanes"
+
+  # Give another lane count as the design's own default, in a copy of the RTL, because the
+  # bench must not override the design's parameters
+  rtl=rtl
+  if [ "$lanes" != 3 ]; then
+    rtl=$build/rtl_lanes$lanes
+    rm -rf $rtl
+    cp -r rtl $rtl
+    sed -i "s/^  parameter int LANES = 3$/  parameter int LANES = $lanes/" $rtl/dvdec.sv
+    grep -q "^  parameter int LANES = $lanes$" $rtl/dvdec.sv || {
+      echo "could not set LANES = $lanes in $rtl/dvdec.sv"
+      exit 1
+    }
+  fi
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --timescale 1ns/1ps --top-module dvdec_tb -DFUNCTIONAL -GLANES=$lanes \
     --Mdir $obj -o dvdec_tb \
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-    tb/models/*.v rtl/*.sv tb/dvdec_tb.sv > $log 2>&1 || {
+    tb/models/*.v $rtl/*.sv tb/dvdec_tb.sv > $log 2>&1 || {
     tail -30 $log
     echo "build failed, see $log"
     exit 1
