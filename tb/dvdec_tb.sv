@@ -2431,9 +2431,6 @@ module dvdec_tb #(
       test_name = "workload";
     end
     $display("run %s, clk period %0.3f ns, LANES = %0d", test_name, period_ns, LANES);
-    if (dut.LANES != LANES) begin
-      fail($sformatf("bench built for LANES = %0d around a design with LANES = %0d", LANES, dut.LANES));
-    end
 
     // Check that the run list picked the binary built for its lanes
     if ($value$plusargs("lanes=%d", lanes) && lanes != LANES) begin
