@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/dvdec.toml
 CASES := workload spill spill_chain errors rst_tail right_edge format_change modes pass3_long pass3_rate \
-  lanes_random lane_cursor
+  lanes_random lane_cursor lane_cursor_busy
 
 .PHONY: all cases model-check lint bench unit ci ci-signoff ci-flow floorplan-check-place early signoff signoff-run \
   floorplan-check-final scan-shift-final clean reset-check reset-check-netlist scan-shift scan-shift-cut flow-bad eco-rounds-bad \

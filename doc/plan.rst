@@ -951,9 +951,16 @@ expected files and checks the counters, interrupts and registers. ``tb/run.sh`` 
        pass 3 reads 966 to 984 bits. Prints ``pass3_segment_cycles``, measured as
        ``segment_cycles``, and fails above 1,024.
    * - ``lane_cursor``
-     - at ``LANES`` = 6, a 625/50 segment whose macroblock 1 pass-2 job ends on the last bit of
-       an EOB, with no region under the head, after it has written into a donor's region. The
-       donor's cursor must reach the table before pass 3 is granted its bits.
+     - at ``LANES`` = 6, a 625/50 segment whose macroblock 1 pass-2 job ended on the last bit of
+       an EOB, with no region under the head, after it had written into a donor's region, while
+       a lane topped its grant up to 32 bits. With the top-up to 48 the job no longer ends that
+       way, and the run checks the decode only.
+   * - ``lane_cursor_busy``
+     - at ``LANES`` = 6, a 625/50 segment in which the other four macroblocks' pass-2 jobs keep
+       the allocator busy while macroblock 1's job runs down its last grant. Block 10's EOB,
+       which starts in its own area, ends on the last bit granted, so the cursor write has no
+       region under the head and must take donor block 7, which keeps 57 spare bits for
+       block 2 in pass 3.
    * - ``lanes_random``
      - at ``LANES`` = 6, 96 segments of random legal spill content in both formats. A fault
        that shows in one segment in thousands is unlikely to be met here.

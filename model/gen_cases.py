@@ -499,6 +499,35 @@ def lanes_random():
     return words, format_register, (96, 0, 0, 0)
 
 
+# Donor cursor with the allocator busy
+
+# Found by a random search over spill content at six lanes, and kept as found. In macroblock 1
+# block 8 overflows by 41 bits into block 6 (8 spare bits) and block 7 (93), and block 10 ends
+# with an EOB of which one bit lies in its own area. The other four macroblocks' pass-2 jobs keep
+# the allocator busy while block 8 drains its grant, so block 10's EOB ends on the last bit
+# granted and block 7 keeps 57 spare bits, which pass 3 gives to block 2.
+BUSY_CURSOR_WORDS = """
+    9f170008 d6b795b5 e9ff216b 683fde22 d16bfe12 f7d8a3fb 41ce40d7 f67ffebf 1e3b2dfe 4db7fa0b
+    f96bfea6 cb3f21a5 7ffe9d9f d06b637c 8ec0ffe5 fb079b1a bfc81dfd f4eb080f ffdfef55 36808cff
+    9f170108 ce3b3ffd 87fdd7f5 2596223a d6fee582 c7fdf048 6cbdfe7a b551e8c0 181ffc7f f5afe71f
+    ee1fe8cf f0afee93 67f832bd f6bffe81 7fcec956 eb97d881 5c8f2a2d 7b9eda9f fe3b4ffa 0fff2286
+    9f170208 dc2ffe9f f99fe63f f2bfe8ff fa2ff33f f2fffebf f891fde3 ff17fd37 2e94fedd b52dffd3
+    77f70116 bdb9f7bb 1e58b46f d0f62378 900c0000 0b2fee6f f88ffadf ec2f373b 3fdffff7 5ec00000
+    9f170308 d88fe95f f4bfff7f ea6fed2f ee5fdb0b 7fc9d4a7 f717fad7 f762b7d7 113fe745 7d9fcac7
+    fc1ffdb3 fb3ad695 7ffcb8fe df2f4fe4 020dac2d dc9ffb94 69630230 00002f8f f79fe86f e9cff5d7
+    9f170408 389b1f63 9eb67f29 20739bf8 b47bfd37 bde85119 ab959ed5 80000000 d401fde1 ff6965a3
+    fdd6cb53 fa5f119f f9c75a9f f53fd7ae fe9ab180 1fa51fd9 5fcca027 f9031c2f eab5ff08 fe560ffe
+"""
+
+
+def busy_cursor_segment():
+    return [int(word, 16) for word in BUSY_CURSOR_WORDS.split()]
+
+
+def lane_cursor_busy():
+    return encoder.stream_words(busy_cursor_segment(), 9), 0x0200, (1, 0, 0, 0)
+
+
 CASES = {
     "workload": workload,
     "spill": spill,
@@ -511,6 +540,7 @@ CASES = {
     "pass3_long": pass3_long,
     "pass3_rate": pass3_rate,
     "lanes_random": lanes_random,
+    "lane_cursor_busy": lane_cursor_busy,
 }
 
 # Cases whose input the project keeps by hand, with their FORMAT and counters

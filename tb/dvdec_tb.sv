@@ -1131,6 +1131,17 @@ module dvdec_tb #(
     report_segments("lane_cursor");
   endtask
 
+  // Six lanes again, where the other macroblocks' pass-2 jobs hold the allocator while this
+  // segment's macroblock 1 job runs down its last grant
+  task automatic run_lane_cursor_busy();
+    cycle_limit = 20000;
+    if (LANES != 6) begin
+      missing_case($sformatf("lane_cursor_busy: the bench is built with LANES = %0d, 6 expected", LANES));
+    end
+    run_case("lane_cursor_busy");
+    report_segments("lane_cursor_busy");
+  endtask
+
   task automatic run_lanes_random();
     cycle_limit = 150000;
     run_case("lanes_random");
@@ -2454,6 +2465,7 @@ module dvdec_tb #(
       "pass3_long": run_pass3_long();
       "pass3_rate": run_pass3_rate();
       "lane_cursor": run_lane_cursor();
+      "lane_cursor_busy": run_lane_cursor_busy();
       "lanes_random": run_lanes_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -23,6 +23,7 @@ runs="+test=workload
 +test=pass3_long
 +test=pass3_rate
 +test=lane_cursor +lanes=6
++test=lane_cursor_busy +lanes=6
 +test=lanes_random +lanes=6"
 
 # Keep the LANES = 3 binary where it always was

@@ -104,14 +104,15 @@ case_run exact_end l5_exact_end +need_headless=1
 case_run exact_end l5_exact_end_hold3 +wb_hold=3 +need_headless=1
 case_run exact_end l5_exact_end_stall +ev_stall=12 +ev_every=1 +need_headless=1 +need_stalled_cursor=3
 
-# Run pass 3 across the wrap of the lane's stream positions, up to about 2,000 bits, and a
-# pass-2 job that leaves a donor with spare bits and no region under the head, on three and
-# six lanes. The donor case reaches the cursor write with no region under the head only on six.
+# Run pass 3 across the wrap of the lane's stream positions, up to about 2,000 bits, and
+# pass-2 jobs that leave a donor with spare bits and no region under the head, on three and
+# six lanes. Only donor_cursor_busy still reaches that cursor write since grants are topped up
+# to 48 bits, and only on six lanes, where the other jobs keep the allocator busy.
 echo "core_run: stage 2 stream wrap and donor cursor"
-directed wrap pass3_wrap,pass3_longest,donor_cursor
+directed wrap pass3_wrap,pass3_longest,donor_cursor,donor_cursor_busy
 case_run wrap wrap_three
 run stage2_wrap_six "$out/stage2_six/stage2_six" +vectors="$out/stage2_wrap.hex" \
-    +segments="$(wc -l < "$out/stage2_wrap.hex.names")" +need_headless=1
+    +segments="$(wc -l < "$out/stage2_wrap.hex.names")" +need_headless=1 +need_donor_headless=1
 
 # Run stage 3 on the model's event store images, with and without tile stalls
 echo "core_run: stage 3"

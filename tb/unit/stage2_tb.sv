@@ -111,7 +111,7 @@ module stage2_tb;
   //                  again from the start
   //   +trace=1       prints every write-back as the port takes it
   //   +need_writers=N, +need_cursor_hops=1, +need_stalled_cursor=1, +need_error_grants=1,
-  //   +need_headless=1, +need_reset=1, +need_error_returns=1
+  //   +need_headless=1, +need_donor_headless=1, +need_reset=1, +need_error_returns=1
   //                  fail unless the run reached the named case at least once (see the counts)
   localparam int S_RUN = 1;
   localparam int S_AREA_EOB = 2;
@@ -136,6 +136,7 @@ module stage2_tb;
   int need_stalled_cursor;
   int need_error_grants;
   int need_headless;
+  int need_donor_headless;
   int need_reset;
   int need_error_returns;
 
@@ -146,6 +147,7 @@ module stage2_tb;
   logic [LANES-1:0][7:0]   lane_form_word;
   logic [LANES-1:0][1:0]   lane_form_slot;
   logic [LANES-1:0]        lane_held_found;
+  logic [LANES-1:0]        lane_donor_apart;
   logic [LANES-1:0][29:0]  lane_entry;
   logic [LANES-1:0][2:0]   lane_fields;
   logic [LANES-1:0]        lane_busy;
@@ -160,6 +162,8 @@ module stage2_tb;
     assign lane_form_word[l] = dut.g_lane[l].lane.form_word;
     assign lane_form_slot[l] = dut.g_lane[l].lane.form_slot;
     assign lane_held_found[l] = dut.g_lane[l].lane.held_found;
+    assign lane_donor_apart[l] = dut.g_lane[l].lane.head_known &&
+                                 dut.g_lane[l].lane.head_region != dut.g_lane[l].lane.tail_region;
     assign lane_busy[l] = dut.g_lane[l].lane.request_busy;
     assign lane_error_return[l] = dut.g_lane[l].lane.continue_after_flush;
     assign lane_fields[l] = lane_loaded[l] ? {dut.wb_user[l], dut.wb_cursor[l], dut.wb_donor[l]} :
@@ -245,6 +249,7 @@ module stage2_tb;
   int next_slot [30];
   logic [LANES-1:0] formed_in_cursor_write;
   logic [LANES-1:0] formed_headless;
+  logic [LANES-1:0] formed_donor_apart;
   logic [LANES-1:0] formed_spill_cursor;
   logic [29:0] returned_cursor;
   int protocol_errors;
@@ -254,6 +259,7 @@ module stage2_tb;
   int stalled_cursor;
   int error_grants;
   int headless;
+  int donor_headless;
   int resets_done;
   int cursor_writes;
   int shared_entry;
@@ -334,6 +340,9 @@ module stage2_tb;
             if (formed_headless[l]) begin
               headless++;
             end
+            if (formed_headless[l] && formed_donor_apart[l]) begin
+              donor_headless++;
+            end
           end
           if (formed_spill_cursor[l] && dut.event_valid[l]) begin
             stalled_cursor++;
@@ -357,6 +366,7 @@ module stage2_tb;
           formed_spill_cursor[l] = lane_state[l] == 5'(S_CURSOR_WRITE) || lane_state[l] == 5'(S_KEEP_TAIL) ||
                                    lane_state[l] == 5'(S_KEEP_SPLIT);
           formed_headless[l] = !lane_held_found[l];
+          formed_donor_apart[l] = lane_donor_apart[l];
         end
       end
       // L4: fragments that reach a lane after its codeword error
@@ -504,6 +514,7 @@ module stage2_tb;
     if (!$value$plusargs("need_stalled_cursor=%d", need_stalled_cursor)) need_stalled_cursor = 0;
     if (!$value$plusargs("need_error_grants=%d", need_error_grants)) need_error_grants = 0;
     if (!$value$plusargs("need_headless=%d", need_headless)) need_headless = 0;
+    if (!$value$plusargs("need_donor_headless=%d", need_donor_headless)) need_donor_headless = 0;
     if (!$value$plusargs("need_reset=%d", need_reset)) need_reset = 0;
     if (!$value$plusargs("need_error_returns=%d", need_error_returns)) need_error_returns = 0;
     for (int l = 0; l < LANES; l++) begin
@@ -518,6 +529,7 @@ module stage2_tb;
     stalled_cursor = 0;
     error_grants = 0;
     headless = 0;
+    donor_headless = 0;
     resets_done = 0;
     cursor_writes = 0;
     shared_entry = 0;
@@ -631,6 +643,8 @@ module stage2_tb;
              most_writers, LANES, all_writer_cycles);
     $display("stage2_tb: %0d cursor writes, %0d of a spill job's with the lane's last event not yet taken, %0d with no region under the head",
              cursor_writes, stalled_cursor, headless);
+    $display("stage2_tb: %0d cursor writes with no region under the head and the last donor written apart from the tail",
+             donor_headless);
     $display("stage2_tb: %0d hops on an entry whose cursor was written after a return, %0d fragments after a codeword error",
              cursor_hops, error_grants);
     $display("stage2_tb: %0d allocator writes beside a cursor write of the same entry not yet taken", shared_entry);
@@ -645,6 +659,8 @@ module stage2_tb;
     need("spill jobs' cursor writes with the last event not yet taken", stalled_cursor, need_stalled_cursor);
     need("fragments after a codeword error", error_grants, need_error_grants);
     need("cursor writes with no region under the head", headless, need_headless);
+    need("cursor writes with no region under the head and the last donor apart from the tail", donor_headless,
+         need_donor_headless);
     need("resets inside a lane state", resets_done, need_reset);
     need("cycles of returns after an error waiting for fragments", error_returns_waiting, need_error_returns);
     if (failed == 0 && passed == segments) begin

@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from model import dv_encoder  # noqa: E402
 from model import dv_tables  # noqa: E402
 from model import dvdec_model  # noqa: E402
+from model import gen_cases  # noqa: E402
 
 
 def case_segments(case_dir):
@@ -213,9 +214,18 @@ def donor_cursor_segment():
     return [("donor_cursor", [int(word, 16) for word in words.split()])]
 
 
+def donor_cursor_busy_segment():
+    # Block 8's pass-2 job in macroblock 1 writes into donor block 7 and then runs down its grant
+    # while the other macroblocks' jobs hold the allocator, so block 10's split EOB ends on the
+    # last bit granted with block 7 still holding 57 spare bits. The lane's requests are refused
+    # only with six lanes.
+    return [("donor_cursor_busy", gen_cases.busy_cursor_segment())]
+
+
 def directed_segments():
     return (three_finish_segment() + pass3_cursor_segment() + pass3_segment() + donor_error_segment() +
-            keep_split_segment() + exact_end_segments() + pass3_wrap_segments() + donor_cursor_segment())
+            keep_split_segment() + exact_end_segments() + pass3_wrap_segments() + donor_cursor_segment() +
+            donor_cursor_busy_segment())
 
 
 def main():
