@@ -112,9 +112,15 @@ What was not run
 - A random run at ``LANES`` = 6 large enough to show the donor-cursor defect (about one segment
   in 6,000) was not made. ``lanes_random`` runs 96 segments and shows only that random spill
   content decodes exactly.
-- With requests topped up to 48 bits, the ``donor_cursor`` segment no longer reaches a cursor
-  write with no region under the head, so ``stage2_wrap_six`` no longer exercises the donor
-  mend.
+- With requests topped up to 48 bits, the ``donor_cursor`` segment of the defect report no
+  longer reaches a cursor write with no region under the head, so ``lane_cursor`` passes on a
+  copy of the RTL with the donor mend reverted and now checks only the decode. A segment found
+  by a random search aimed at that shape (``lane_cursor_busy`` at the top level,
+  ``donor_cursor_busy`` in the unit bench, from ``model/gen_cases.py``) reaches it at
+  ``LANES`` = 6 while the other lanes' pass-2 jobs hold the allocator. On the reverted copy it
+  gives 8 of 240 words wrong, and on the RTL it passes. No such segment was found at
+  ``LANES`` = 3 in about 44,000 tried, since the round robin serves a lane again after at most
+  one other request.
 - ``make reset-cone-check`` judges the RTL, not the netlist, and only the ``axi_clk`` flops
   that feed ``clk``. Run the other way (``--crossing clk:rst_n:axi_clk``), it finds 27 terms:
   the register file's event and status inputs come from core flops that ``rst_n`` clears
