@@ -970,3 +970,76 @@ floorplan bad-input cases (``tests/cases/floorplan_bad.sh``) on the placed datab
 and runs a bench stub with a broken verdict.
 
 The design is flat, so flat timing across a hierarchy of hardened blocks does not apply.
+
+Mutants that cannot be caught
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off draws mutants of the RTL and runs the top-level testbench on each. A mutant that
+survives must get a better test unless it cannot change any output, in which case the reason is
+kept here. The mutants below are equivalent to the design, and you can use the arguments to judge
+a later draw that lands on the same logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Change
+   * - ``dvdec_lane.sv``, ``NEXT_USER`` step
+     - the state decode of the ``return_pending_discard`` update matches ``SPILL_EOB`` instead
+       of ``NEXT_USER`` (lane 0)
+   * - ``dvdec_stage2.sv``, table read port
+     - ``read_any`` held at 1 (the request of lane 0 stuck at 1 in its cone only)
+   * - ``dvdec_sram_256x32.sv``, read capture
+     - bit 11 of the held ``rdata`` stuck at 1 (the second half of the segment buffer)
+   * - ``dvdec_lane.sv``, tag queue
+     - a grant writes ``next_base`` without the ``kept < TAGS`` test (lane 1)
+   * - ``dvdec_lane.sv``, tag queue
+     - on a pop, ``next_carry[2]`` keeps ``tag_carry[2]`` instead of taking ``tag_carry[3]``
+       (lane 2)
+
+Each of these was applied by hand to a copy of the RTL. Every run of ``tb/run.sh`` at ``LANES`` =
+3 and 6 gave port traces identical cycle for cycle to those of the unmutated RTL, and monitors of
+the conditions that the arguments below rest on never fired.
+
+Discard flag
+  ``return_pending_discard`` is set only on the step from ``ERROR_WRITE`` into ``RETURN_BITS``,
+  where ``return_loaded`` is always 0. The first load in ``RETURN_BITS`` copies the flag into
+  ``return_discard`` and offers the discard, and the flag is cleared when the allocator takes
+  it. The lane leaves ``RETURN_BITS`` only with ``return_discard`` at 0, so the flag is 0 in
+  every other state. The clear in ``NEXT_USER`` therefore writes 0 over 0. The mutant drops it
+  there and clears the flag in ``SPILL_EOB`` instead, where it is also 0.
+
+Table read grant
+  With ``read_any`` at 1, ``read_grant`` names the lowest requesting lane as before, and lane 0
+  when no lane requests. A lane samples ``table_grant`` and the table's lane read data only in
+  ``LOAD_USER``, ``LOAD_TAIL`` and ``LOAD_SPLIT``, and in those states it requests. The extra
+  grant goes to a lane that ignores it, and the table's lane read port is combinational, so the
+  read select it changes has no state behind it.
+
+Segment buffer read data
+  ``rdata`` is loaded in the cycle after each macro read and is held otherwise. A lane takes
+  ``sb_data`` only three cycles after its grant, which is exactly the cycle after the capture of
+  its own read, and stage 2 ends a segment (and so swaps the halves) only when every lane is idle,
+  which a lane reaches through ``FLUSH`` after its reads have returned. The held value, which the
+  mutant spoils, is never used.
+
+Tag queue base
+  A lane asks for spare bits with at least two free tags and offers one slot fewer than it has
+  free, and the allocator hands out at most that many fragments before it marks the last. Tags
+  are removed between the request and the last grant but never added, because ``PREPEND`` waits
+  for ``request_busy`` to fall and a pass-1 area starts only in ``IDLE``. At most three tags are
+  then valid after the last grant, so ``kept`` is below ``TAGS`` at every grant (the
+  ``grant_fits`` assertion states it) and the dropped test never decides anything.
+
+Tag queue carry
+  Valid tags always form a prefix of the queue, because grants fill the first free slot and pops,
+  merges and prepends shift whole entries. A carry tag is made only at index 0, by the prepend of
+  a user's split bits. The split is a proper prefix of a codeword that did not fit, and the run-level
+  code is prefix-free, so the user's first codeword ends beyond the split and pops the carry tag
+  before the next user can prepend. An error or a run-out instead ends the stream without another
+  prepend. A valid tag at index 2 or 3 is therefore never a carry tag. When tag 3 is valid, tags 2
+  and 3 both carry 0 and the mutant copies the same value. When it is not, the entry at index 2
+  becomes invalid either way. A valid bit is set only by a grant, a prepend or the start of an
+  area, each of which writes the carry too, and every other step moves a carry together with its
+  valid bit, so the carry of an invalid entry is never read.
