@@ -74,7 +74,7 @@ while read -r plusargs; do
       exit 1
     }
   fi
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --timescale 1ns/1ps --top-module dvdec_tb -DFUNCTIONAL -GLANES=$lanes \
     --Mdir $obj -o dvdec_tb \
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
