@@ -15,7 +15,7 @@ build() {
     top=$2
     shift 2
     echo "core_run: building $name"
-    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
+    if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 3 \
         --timescale 1ns/1ps --top-module "$top" -DFUNCTIONAL "$@" \
         --Mdir "$out/$name" -o "$name" \
         $kit_sram tb/models/*.v rtl/*.sv "tb/unit/$top.sv" > "$out/$name.build.log" 2>&1; then
