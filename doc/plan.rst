@@ -229,17 +229,19 @@ after the reset. Stage 2 keeps nothing of the cut segment: it waits for ``seg_va
 decodes the segment then offered from its start.
 
 With ``LANES`` = 3, stage 2 takes about 450 cycles for an ordinary segment. A segment whose bits
-are mostly decoded in pass 3 by one lane takes longest. The worst seen in the unit bench is
-1,044 cycles, on a directed segment whose first two macroblocks hold only EOBs. This is an
-observed figure, not a proven bound. Such a segment holds the input back for its extra cycles,
-and nothing is lost.
+are mostly decoded in pass 3 by one lane takes longest. The worst seen in the unit bench's
+stage-2 set is 962 cycles, and 1,160 when every write-back is held 8 cycles at the table's
+port, the longest that the port holds one. At the top level, back-to-back segments whose
+pass 3 reads about 980 bits in 3-bit codes come one every 923 cycles (``pass3_rate``). These
+are observed figures, not a proven bound. A segment that takes longer holds the input back for
+its extra cycles, and nothing is lost.
 
 The codeword loop (the window head, the code length and the shift) sets a lane's rate of one
 codeword a cycle, and it is the deepest logic in the lane. Splitting it over two cycles would
 cost about one cycle for every codeword that a lane decodes. The reference model places 442
 events a segment on average in the bench's ``workload`` case (349 to 502, EOBs included),
 shared by three lanes, so an ordinary segment would take about 150 cycles more (the bench's
-577 to about 730, against the limit of 1,024). The directed segment above, decoded mostly by
+581 to about 730, against the limit of 1,024). The directed segment above, decoded mostly by
 one lane, would grow by nearly one cycle for each of its codewords. These are estimates from
 the model's event counts, not bench runs. The loop is therefore kept in one cycle and closed by
 synthesis and placement.
