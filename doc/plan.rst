@@ -229,9 +229,10 @@ after the reset. Stage 2 keeps nothing of the cut segment: it waits for ``seg_va
 decodes the segment then offered from its start.
 
 With ``LANES`` = 3, stage 2 takes about 450 cycles for an ordinary segment. A segment whose bits
-are mostly decoded in pass 3 by one lane takes longest. The worst seen in the unit bench's
-stage-2 set is 962 cycles, and 1,160 when every write-back is held 8 cycles at the table's
-port, the longest that the port holds one. At the top level, back-to-back segments whose
+are mostly decoded in pass 3 by one lane takes longest. The worst seen in the unit bench is
+912 cycles, on a directed segment whose first two macroblocks hold only EOBs, and 1,160 on the
+same segment when the bench keeps each write-back off the table's port for its first 8 offered
+cycles, the longest that the port holds one. The random stage-2 set's worst is 962. At the top level, back-to-back segments whose
 pass 3 reads about 980 bits in 3-bit codes come one every 923 cycles (``pass3_rate``). These
 are observed figures, not a proven bound. A segment that takes longer holds the input back for
 its extra cycles, and nothing is lost.
