@@ -6,14 +6,14 @@ SG13G2, with six SRAMs inside. This note tells you what the chip around it must 
 what the block promises at its pins. Ports and registers are specified in the interface
 document, the decoding in the plan.
 
-The figures come from the routed database of release 1.0, the fourth pass to GDS, which
-``make signoff`` built on a clean checkout of b7e0dc8 (run record *Fourth pass to GDS*), from
-the views that the same run made, and from its sign-off checks (``signoff run
-signoff/dvdec.toml --record -j 8``). In that sign-off run LVS passes on the routed layout, and
-the equivalence check and the comparison with the RTL, both with ``scan_en`` and ``test_mode``
-at 0, pass on the routed netlist. The design is not signed off, so the open items at the end
-apply to this release, and every figure here will be refreshed on a later database (see
-Refreshing the figures).
+The figures come from the routed database of the eighth pass, which ``make gds``
+built on a clean checkout of 87c1781 (run record *Eighth pass*), from the views that the items
+of ``make signoff`` made at a490947, and from the sign-off run of those items (``signoff run
+signoff/dvdec.toml --record -j 10``). In that run LVS passes on the routed layout, and the
+equivalence check and the comparison with the RTL, both with ``scan_en`` and ``test_mode`` at 0,
+pass on the routed netlist. Its DRC had not ended, and the power figures below are still those
+of release 1.0 (b7e0dc8). The design is not signed off, so the open items at the end apply to
+this release.
 
 Pins
 ----
@@ -49,9 +49,9 @@ that the block misses even with the edges exactly aligned.
    :end-before: .. end offset
 
 The port budgets below are counted from the mean clock arrival at the block's registers, not
-from the clock pins. The sign-off run of b7e0dc8 measured that mean 2.543 ns after the pin for
-``clk`` and 2.437 ns for ``axi_clk`` at the slow corner, 1.616 and 1.555 ns at the typical
-corner and 1.095 and 1.061 ns at the fast corner. Your clock tree must deliver the clock to
+from the clock pins. The sign-off run of the eighth pass measured that mean 2.509 ns after the
+pin for ``clk`` and 2.490 ns for ``axi_clk`` at the slow corner, 1.591 and 1.581 ns at the
+typical corner and 1.074 and 1.072 ns at the fast corner. Your clock tree must deliver the clock to
 the registers that talk to the block with the same insertion, or you must take the
 difference out of the budgets. The timing models carry the insertion as clock-tree arcs.
 
@@ -164,8 +164,7 @@ The neighbours must meet the other side of each budget:
 
 The timing models give the same port timing against the clock pins. The first tables sum
 their arcs by port group. The last gives the slack that is left at each group with the block's
-own constraints, derates and uncertainty. With the views of the b7e0dc8 database every port
-meets its side of the budgets at both corners.
+own constraints, derates and uncertainty. With the views of the eighth pass every port meets its side of the budgets at both corners.
 
 .. include:: integration_tables.rst
    :start-after: .. begin timing
@@ -181,9 +180,9 @@ table under Pins). The nominal supply is 1.20 V, and the block is timed at 1.08 
 
 Your grid must run TopMetal2 straps across the block and connect to every TopMetal1 strap of
 both rails with TopVia2. The workload power below is an average of about 120 mA at 1.20 V.
-The sign-off run of b7e0dc8 computed the static drop inside the block from that power, with
-ideal supplies at its 32 pin shapes of each rail. It came to 0.099% of the supply on ``VDD``
-(1.19 mV) and 0.151% on ``VSS`` (1.81 mV), against the block's own limit of 3% on each rail.
+The sign-off run of the eighth pass computed the static drop inside the block from that power,
+with ideal supplies at its 32 pin shapes of each rail. It came to 0.14% of the supply on
+``VDD`` (1.64 mV) and on ``VSS`` (1.72 mV), against the block's own limit of 3% on each rail.
 Like the power, the drop is an estimate at the typical corner. Your drop down to the straps adds
 to that figure, so design your grid to the chip's total budget less the block's 3%.
 
@@ -202,18 +201,21 @@ at most one flop. Set ``scan_en`` to 1 to shift and ``test_mode`` to 1 in every 
      - Flops
      - Clock
      - Notes
-   * - 0 to 6
-     - 1,565 each
+   * - 0
+     - 1,571
+     - ``clk``
+     -
+   * - 1 to 6
+     - 1,570 each
      - ``clk``
      -
    * - 7
-     - 1,564
+     - 1,570
      - ``clk``, then ``axi_clk``
-     - 1,508 ``clk`` flops, the lockup latch ``scan_lockup_7``, then 56 ``axi_clk`` flops
-       ending at ``regs.axi.write_enable[2]_reg``
+     - 1,513 ``clk`` flops, the lockup latch ``scan_lockup_7``, then 57 ``axi_clk`` flops
 
-The chains hold 12,519 flops and one lockup latch, as the scan stitching of the b7e0dc8
-placement in ``make signoff`` reported them.
+The chains hold 12,561 flops and one lockup latch, as the scan stitching of the eighth pass's
+placement (87c1781, ``make gds``) reported them.
 
 Power
 -----
@@ -251,8 +253,9 @@ Metal fill and density
 ----------------------
 
 The delivered GDS carries no metal fill. The block's DRC runs leave out the density rules
-(sign-off runs of b7e0dc8 and 773bf63), and density is left to the chip-level fill. You must
-therefore fill the block's area with the rest of the chip and check density at the top level.
+(sign-off runs of b7e0dc8, 773bf63 and the eighth pass), and density is left to the chip-level
+fill. You must therefore fill the block's area with the rest of the chip and check density at
+the top level.
 
 Hand-off views
 --------------
@@ -351,13 +354,12 @@ tools read them at your load plus the pin's capacitance, and the check does the 
 points of 1 fF and 94 fF. ``tests/cases/views_bad.sh`` spoils copies of the views and passes
 only when the check fails on each.
 
-The views that ``make signoff`` wrote at b7e0dc8, from which the tables of this note come,
-were made on an extraction of their own, with the platform's via values and nominal
-capacitance at both corners. They passed the check of that commit, which timed the same files.
-All 364 setup and hold values of each model matched the routed STA to 0.1 ps, and the 252
-clock-to-output values to 17.1 ps (slow) and 6.8 ps (fast). In the same run the check failed on
-each of the 13 spoiled copies. Views on the flow's extraction have not yet been made from a
-finished database, so this note has no figures of them.
+The views that ``make signoff`` wrote at a490947, from which the tables of this note come, copy
+the flow's extraction of each corner. All 364 setup and hold values of each model matched the
+routed STA on that extraction, and the 252 clock-to-output values came within 16.7 ps (slow)
+and 6.4 ps (fast). In the same run the check failed on 14 spoiled copies. The fifteenth
+(``gap_metal``) could not be made, because no drawn metal lies in the pin gaps of this
+layout.
 
 Refreshing the figures
 ----------------------
@@ -378,19 +380,14 @@ register clock arrivals (the ``sink`` rows) in the sign-off's ``sta.tsv`` of eac
 Open items
 ----------
 
-- In the sign-off run of b7e0dc8, setup at the slow corner misses by 0.979 ns inside the block
-  (292 of 25,805 endpoints, 71.8 ns in all). The worst path is the logic of lane 1 from its
-  ``head`` pointer to its write-back select. Hold is met at every corner. The models time the
-  ports alone and don't show this miss.
-- In the same run the read enables ``A_REN`` of ``event_store[0]`` and ``segment_buffer[0]``
-  exceed the SRAM's slew limit at the slow corner (0.90 and 0.70 ns against 0.595 ns), and the
-  first also at the typical corner (0.506 ns against 0.476 ns). No other pin exceeds a slew or
-  capacitance limit, and every register clock pin is within 150 ps of slew.
-- The project's own clock report, which at b7e0dc8 read the clock tree database on its wire
-  estimate, found ``clk`` skew at 0.376 ns (slow) and 0.273 ns (fast) against limits of 0.30
-  and 0.20 ns. The ``axi_clk`` skew and its offset from ``clk`` were within their limits. The
-  report now judges the finished database with the flow's extraction of each corner, and this
-  note has no figure from it yet.
+- In the sign-off run of the eighth pass, setup at the slow corner misses by 0.280 ns inside
+  the block (33 of 25,889 endpoints, 3.1 ns in all). The worst path is the logic of lane 2
+  from its ``state`` to its ``window``. Hold is met at every corner, and no pin exceeds a slew
+  or capacitance limit. The models time the ports alone and don't show this miss.
+- The project's own clock report, on the finished database with the flow's extraction, finds
+  ``clk`` skew at 0.457 ns (slow) and 0.278 ns (fast) against limits of 0.30 and 0.20 ns. The
+  ``axi_clk`` skew and its offset from ``clk`` are within their limits.
+- Register clock pin slew at the typical corner was not measured on this database.
 - The models carry no on-chip variation and no slew dependence at the inputs.
 - The kit's extraction rules have one process model, so wire resistance is nominal at both
   corners and only the capacitance is scaled (see Hand-off views).

@@ -407,6 +407,11 @@ much from detailed placement:
      - -0.917
      - -1.339
      - -0.986
+   * - Eighth (87c1781)
+     - +0.052
+     - -0.057
+     - -0.738
+     - -0.280
 
 The tree with its derates on the unshared clock took 0.11 and 0.22 ns. Global routing's
 estimate reads 0.4 to 0.5 ns worse again after its repair, and the extraction then gives most
@@ -416,7 +421,9 @@ of it on routes detouring round the tile buffers, which the taller port strip re
 bar is therefore +0.6 ns of ideal-clock slack at detailed placement for every path group, and
 no negative slack at the end of global routing. A group that misses the bar at placement is
 closed in the RTL or the floorplan rather than left to repair. These figures come from two
-passes, so the bar is an estimate, and each new pass is compared with it.
+passes, so the bar is an estimate, and each new pass is compared with it. The eighth pass lost
+0.33 ns from detailed placement to sign-off, within the bar, but it started from +0.052 ns
+and so misses the bar at both stages.
 
 Clock tree
 ----------

@@ -248,6 +248,17 @@ run is in the file named in the last column.
      - 87,685
      - 1,707,245
      - seventh_pass.rst
+   * - eighth pass, release 1.2 RTL, ECO in rounds (87c1781, a490947), ``make gds`` and the items
+       of ``make signoff``
+     - sign-off without a verdict (DRC not ended)
+     - -0.28 (sign-off, extracted)
+     - -3.1
+     - +0.050 (fast, ECO's extraction)
+     - not ended
+     - 0 router violations
+     - 88,591
+     - 1,715,581
+     - eighth_pass.rst
    * - slew and load mending in the routed ECO, on the b7e0dc8 routed database (392ebe9)
      - routed ECO database
      - -0.98 (ECO's extraction)

@@ -56,7 +56,8 @@ Defects and their runs
        views now copy the extract stage's SPEF of each corner, and the check compares them
        with it (bc158ec).
      - ``make views`` and ``tests/cases/views_bad.sh``
-     - See the eighth pass's record.
+     - Views of the eighth pass: each SPEF view is the extraction (``*C_UNIT`` 1.12 and 0.88 PF),
+       and the models meet the routed STA on it within 0.017 ns (slow) and 0.006 ns (fast).
 
 The bench's rate figure was measured from the first ``fs_`` word of segment 9 to the last word
 of the last segment, which counts one segment's output time against one period and reads low
