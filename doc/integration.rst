@@ -8,12 +8,11 @@ document, the decoding in the plan.
 
 The figures come from the routed database of the eighth pass, which ``make gds``
 built on a clean checkout of 87c1781 (run record *Eighth pass*), from the views that the items
-of ``make signoff`` made at a490947, and from the sign-off run of those items (``signoff run
-signoff/dvdec.toml --record -j 10``). In that run LVS passes on the routed layout, and the
-equivalence check and the comparison with the RTL, both with ``scan_en`` and ``test_mode`` at 0,
-pass on the routed netlist. Its DRC had not ended, and the power figures below are still those
-of release 1.0 (b7e0dc8). The design is not signed off, so the open items at the end apply to
-this release.
+of ``make signoff`` made at a490947, and from the sign-off run of that database at 818d05b
+(``signoff run signoff/dvdec.toml --record -j 12``). In that run DRC and LVS pass on the routed
+layout, and the equivalence check and the comparison with the RTL, both with ``scan_en`` and
+``test_mode`` at 0, pass on the routed netlist. The design is not signed off, so the open items
+at the end apply to this release.
 
 Pins
 ----
@@ -179,7 +178,7 @@ table under Pins). The nominal supply is 1.20 V, and the block is timed at 1.08 
 1.32 V (fast). TopMetal2 is left free over the whole block for your grid.
 
 Your grid must run TopMetal2 straps across the block and connect to every TopMetal1 strap of
-both rails with TopVia2. The workload power below is an average of about 120 mA at 1.20 V.
+both rails with TopVia2. The workload power below is an average of about 121 mA at 1.20 V.
 The sign-off run of the eighth pass computed the static drop inside the block from that power,
 with ideal supplies at its 32 pin shapes of each rail. It came to 0.14% of the supply on
 ``VDD`` (1.64 mV) and on ``VSS`` (1.72 mV), against the block's own limit of 3% on each rail.
@@ -220,8 +219,8 @@ placement (87c1781, ``make gds``) reported them.
 Power
 -----
 
-The power check of the sign-off run of b7e0dc8 annotated every one of the 320,596 pins with
-the activity of the ``workload`` test (64 segments over 16 streams, 269,353 ns) and computed
+The power check of the eighth pass's sign-off run (818d05b) annotated every one of the 323,156
+pins with the activity of the ``workload`` test (64 segments over 16 streams, 268,583 ns) and computed
 the power in ``func`` mode at the typical corner (1.20 V, 25 C). The activity comes from a
 simulation without cell delays, so glitch power is left out. The power at the slow and fast
 corners has not been computed, so these figures are estimates.
@@ -233,11 +232,11 @@ corners has not been computed, so these figures are estimates.
    * - Share
      - Power (mW)
    * - Total
-     - 144.3
+     - 145.0
    * - Internal, switching, leakage
-     - 108.5, 35.8, 0.025
+     - 108.7, 36.3, 0.025
    * - Clock tree, sequential, combinational, SRAMs
-     - 44.5, 66.9, 21.1, 11.8
+     - 44.9, 67.2, 21.1, 11.9
 
 Frame store
 -----------
@@ -387,7 +386,8 @@ Open items
 - The project's own clock report, on the finished database with the flow's extraction, finds
   ``clk`` skew at 0.457 ns (slow) and 0.278 ns (fast) against limits of 0.30 and 0.20 ns. The
   ``axi_clk`` skew and its offset from ``clk`` are within their limits.
-- Register clock pin slew at the typical corner was not measured on this database.
+- Register clock pin slew at the typical corner is 48.2 ps at the worst pin, within the 150 ps
+  limit (the sign-off run, and ``make clock-slew`` on the flow's extraction).
 - The models carry no on-chip variation and no slew dependence at the inputs.
 - The kit's extraction rules have one process model, so wire resistance is nominal at both
   corners and only the capacitance is scaled (see Hand-off views).

@@ -8,7 +8,7 @@ ROUTE_THREADS ?= 12
 export STAGE_THREADS ROUTE_THREADS
 PYTHON ?= python3
 
-.PHONY: cts groute droute eco eco-correlation finish extract gds clock-report clock-slew clock-tree route-detours views \
+.PHONY: cts groute droute eco eco-correlation finish extract gds clock-report clock-slew skew-trial clock-tree route-detours views \
   views-final
 
 cts: dplace
@@ -74,6 +74,10 @@ clock-report: cts extract
 	echo "clock-report: PASS, $(CLOCK_RUNS) within limits on the extracted wires"
 
 # Clock slew at the register clock pins, extracted against the placement estimate, at the typical corner
+# Trial of useful clock skew on the ECO's database, before routing (figures are estimates)
+skew-trial: eco
+	$(OPENROAD) -exit scripts/skew_trial.tcl
+
 clock-slew: extract
 	CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final.spef $(OPENROAD) -exit scripts/clock_slew_extracted.tcl
 

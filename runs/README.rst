@@ -248,14 +248,14 @@ run is in the file named in the last column.
      - 87,685
      - 1,707,245
      - seventh_pass.rst
-   * - eighth pass, release 1.2 RTL, ECO in rounds (87c1781, a490947), ``make gds`` and the items
-       of ``make signoff``
-     - sign-off without a verdict (DRC not ended)
+   * - eighth pass, release 1.2 RTL, ECO in rounds (87c1781, a490947, 818d05b), ``make gds`` and
+       the items of ``make signoff``
+     - sign-off, every item (sign-off run at 818d05b), release 1.2
      - -0.28 (sign-off, extracted)
      - -3.1
-     - +0.050 (fast, ECO's extraction)
-     - not ended
-     - 0 router violations
+     - +0.050 (fast, extracted)
+     - 0
+     - 0 router violations, 0 DRC markers
      - 88,591
      - 1,715,581
      - eighth_pass.rst

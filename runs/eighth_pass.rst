@@ -92,14 +92,27 @@ second outside the pass had given -0.535 and -0.313 ns.
 Sign-off
 --------
 
-The sign-off run gave no verdict line: the run's DRC (the kit's deck and its extra rules) had
-not ended after 65 minutes when the session closed, and every other item of the run had ended,
-all passing except ``slack``, which is open. Setup at the slow corner in ``func`` reads -0.280
-ns on 33 of 25,889 endpoints (TNS -3.106 ns), worst from lane 2's ``state`` to its ``window``,
-within 1 ps of the ECO's own extraction. Hold, slew, capacitance, gate-level simulation (22 of
-22), equivalence, the RTL comparison, LVS, antennas and IR drop (0.14% on each rail) pass, and
-DRC had not ended after 65 minutes when the session closed, so the run wrote no verdict and no
-``runs/signoff.csv``.
+The first sign-off run, at a490947 beside the other items of ``make signoff``, had not ended
+its DRC (the kit's deck and its extra rules) after 65 minutes when the session closed, so it
+wrote no verdict. ``make signoff-run SIGNOFF_JOBS=12`` then ran again in the same clone at
+818d05b, where no input of any stage differs, and ended ``SIGNOFF OPEN dvdec (not signed off):
+28 passed; open: slack`` in about 6,020 seconds, of which DRC took 6,019 (the main deck's
+front-end, back-end and well tables, and the six extra-rule scripts, one thread each; the
+slowest extra-rule script took 5,118 seconds). It wrote ``runs/signoff.csv``.
+
+Setup at the slow corner in ``func`` reads -0.280 ns on 33 of 25,889 endpoints (TNS -3.106 ns),
+worst from lane 2's ``state`` to its ``window``, within 1 ps of the ECO's own extraction. Hold
+is +0.050 ns (fast) and +0.051 ns (slow) in ``func``, with no slew, capacitance or fanout miss.
+DRC ran 862 rules with no marker counted (density not checked, the SRAMs' insides not
+checked), and LVS, antennas, gate-level simulation (22 of 22), equivalence, the RTL comparison
+and IR drop (0.14% on each rail) pass. The well table's marker file holds 260 ``NW.b1`` markers,
+all inside the outlines of the two 256x32 SRAMs, on NWell columns that the run's checked GDS
+draws in the top cell in place of those black boxes; the run does not count them. The kit's
+deck run here on the kit's own layout of that SRAM, alone and as the back-to-back pair 1.8 um
+apart, found no ``NW.b1`` marker. Coverage is 99.6% of lines and 98.8% of branches, and
+the mutants 27 of 30 and 18 of 20. The workload power is 145.0 mW at the typical corner
+(an estimate: activity without cell delays). Register clock pin slew is 48.2 ps at the typical
+corner at the worst pin, in the run and in ``make clock-slew`` on the flow's extraction.
 
 The hand-off views copy the extract stage's SPEF (``*C_UNIT`` 1.12 PF at the slow corner and
 0.88 PF at the fast one). Their check found the 364 setup and hold values of each model equal
@@ -116,5 +129,4 @@ The cause of the spread on the routed wires is not pinned. ``reset-check``,
 Not run
 -------
 
-``make release``, ``make clock-slew`` (register clock pin slew at the typical corner) and the
-strict antenna deck were not run on this pass.
+The strict antenna deck was not run on this pass.
