@@ -1,7 +1,8 @@
 Release 1.2
 ===========
 
-Release 1.2 of ``dvdec`` is the routed database of the eighth pass (``runs/eighth_pass.rst``),
+Release 1.2 of ``dvdec`` is commit 8d1c420, which adds documents and a trial script to acf272f.
+It is made from the routed database of the eighth pass (``runs/eighth_pass.rst``),
 which lays out the RTL with the mends of ``runs/release_1.2_defects.rst``. Its figures are in
 ``runs/signoff.csv`` (acf272f). The block is **not signed off**: setup at the slow corner and
 the project's clock report are open, and the release bars fail on the first. Release 1.2
