@@ -49,6 +49,7 @@ module dvdec_regs_axi (
   logic       write_active;
   logic [9:0] write_word;
   logic [4:0] write_select;
+  logic [4:0] write_selected;
   logic       read_ready;
   logic       read_start;
   logic       read_accept;
@@ -94,30 +95,36 @@ module dvdec_regs_axi (
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
 
-  // Copy the write ready for the strobe, cleared through D only
-  // axi_rst_n clears write_ready at any time, and the five strobe flops would each see that
-  // change on their own. The copy resolves it once, so a write lands whole or not at all.
+  // Decide the write in one flop, and hold the offered write until it is decided
+  // axi_rst_n clears write_ready at any time, and a master in that reset drops awvalid and
+  // wvalid at once. The strobe and data flops would each see those changes on their own, so
+  // only the grant flop samples them, and the strobe and data flops take the grant and the
+  // address and data offered when the ready rose. A write granted before the reset is
+  // applied whole, without a response.
   always_ff @(posedge axi_clk) begin
     if (clear) begin
       write_granted <= 1'b0;
+      write_selected <= '0;
+      write_data <= '0;
     end else begin
       write_granted <= write_start & rst_n;
+      if (!write_granted) begin
+        write_selected <= write_select;
+        write_data <= s_axi_wdata[15:0];
+      end
     end
   end
 
-  assign write_launch = write_granted & s_axi_awvalid & s_axi_wvalid & ~core_reset;
+  assign write_launch = write_granted & ~core_reset;
 
   // Launch the write to the core as a one-cycle strobe, withheld when the
   // core was in reset during the handshake cycle. These flops are cleared
-  // through D only, so the path into clk stays a timed path. The data flops
-  // load every cycle because the core uses them only while the strobe is high.
+  // through D only, so the path into clk stays a timed path.
   always_ff @(posedge axi_clk) begin
     if (clear) begin
       write_enable <= '0;
-      write_data <= '0;
     end else begin
-      write_enable <= write_select & {5{write_launch}};
-      write_data <= s_axi_wdata[15:0];
+      write_enable <= write_selected & {5{write_launch}};
     end
   end
 

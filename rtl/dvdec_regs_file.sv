@@ -38,6 +38,16 @@ module dvdec_regs_file (
   logic [2:0]  clear_delay;
   logic        register_clear;
 
+  logic        done_event;
+  logic        framing_event;
+  logic        id_event;
+  logic        codeword_event;
+  logic [4:0]  codeword_count;
+  logic        hop_event;
+  logic [7:0]  hop_event_gap;
+  logic        busy_event;
+  logic        in_sync_event;
+
   logic [3:0]  int_status;
   logic [3:0]  int_enable;
   logic        busy_seen;
@@ -91,19 +101,35 @@ module dvdec_regs_file (
     end
   end
 
+  // Copy the event and status inputs into flops without reset
+  // rst_n clears the sources of these inputs at any time. The copies change only at a clk
+  // edge, so the counters and status bits that axi_clk reads never take a reset edge through
+  // D. Every event reaches the registers one clk cycle after its source.
+  always_ff @(posedge clk) begin
+    done_event <= seg_done;
+    framing_event <= framing_error;
+    id_event <= id_error;
+    codeword_event <= cw_err_valid;
+    codeword_count <= cw_err_count;
+    hop_event <= hop_pulse;
+    hop_event_gap <= hop_gap;
+    busy_event <= busy;
+    in_sync_event <= in_sync;
+  end
+
   // Status inputs
   always_ff @(posedge clk) begin
     if (register_clear) begin
       busy_seen <= 1'b0;
       in_sync_seen <= 1'b0;
     end else begin
-      busy_seen <= busy;
-      in_sync_seen <= in_sync;
+      busy_seen <= busy_event;
+      in_sync_seen <= in_sync_event;
     end
   end
 
   // Interrupt status and enable, a set wins over a clear
-  assign int_set = {cw_err_valid & (|cw_err_count), id_error, framing_error, seg_done};
+  assign int_set = {codeword_event & (|codeword_count), id_event, framing_event, done_event};
   assign int_clear = write_pulse[WRITE_INT_STATUS] ? write_data[3:0] : 4'd0;
 
   always_ff @(posedge clk) begin
@@ -134,23 +160,23 @@ module dvdec_regs_file (
       spill_hop_max <= '0;
       spill_hops <= '0;
     end else begin
-      if (seg_done) begin
+      if (done_event) begin
         segments <= segments + 16'd1;
       end
-      if (framing_error) begin
+      if (framing_event) begin
         framing_errors <= framing_errors + 16'd1;
       end
-      if (id_error) begin
+      if (id_event) begin
         id_errors <= id_errors + 16'd1;
       end
-      if (cw_err_valid) begin
-        codeword_errors <= codeword_errors + 16'(cw_err_count);
+      if (codeword_event) begin
+        codeword_errors <= codeword_errors + 16'(codeword_count);
       end
-      if (hop_pulse) begin
+      if (hop_event) begin
         spill_hops <= spill_hops + 16'd1;
       end
-      if (hop_pulse && hop_gap > spill_hop_max) begin
-        spill_hop_max <= hop_gap;
+      if (hop_event && hop_event_gap > spill_hop_max) begin
+        spill_hop_max <= hop_event_gap;
       end
     end
   end

@@ -27,7 +27,10 @@ def parse_arguments():
     parser.add_argument("--rtl", default="rtl", help="RTL folder (default rtl)")
     parser.add_argument("--work", default="build/reset_cone", help="build folder")
     parser.add_argument("--crossing", action="append", metavar="FROM_CLOCK:FROM_RESET:TO_CLOCK",
-                        help="crossing to judge (default axi_clk:axi_rst_n:clk)")
+                        help="crossing to judge (default both: axi_clk:axi_rst_n:clk and clk:rst_n:axi_clk)")
+    parser.add_argument("--dropped", action="append", metavar="RESET:PORT[,PORT...]",
+                        help="input ports that a driver in that reset pulls low at once "
+                             "(default axi_rst_n:s_axi_awvalid,s_axi_wvalid,s_axi_arvalid)")
     parser.add_argument("--timeout", type=int, default=300, help="Yosys time limit in seconds")
     return parser.parse_args()
 
@@ -205,7 +208,13 @@ class Netlist:
 
 def main():
     arguments = parse_arguments()
-    crossings = arguments.crossing or ["axi_clk:axi_rst_n:clk"]
+    crossings = arguments.crossing or ["axi_clk:axi_rst_n:clk", "clk:rst_n:axi_clk"]
+    dropped = defaultdict(set)
+    for item in arguments.dropped or ["axi_rst_n:s_axi_awvalid,s_axi_wvalid,s_axi_arvalid"]:
+        reset, _, ports = item.partition(":")
+        if not reset or not ports:
+            fail(f"bad dropped list {item}, expected RESET:PORT[,PORT...]")
+        dropped[reset].update(ports.split(","))
     module = elaborate(arguments.rtl, arguments.work, arguments.timeout)
     netlist = Netlist(module)
 
@@ -235,9 +244,11 @@ def main():
         if len(parts) != 3:
             fail(f"bad crossing {crossing}, expected FROM_CLOCK:FROM_RESET:TO_CLOCK")
         from_clock, from_reset, to_clock = parts
-        for port in (from_clock, from_reset, to_clock):
+        for port in (from_clock, from_reset, to_clock, *sorted(dropped[from_reset])):
             if port not in netlist.ports:
                 fail(f"no port {port} on {TOP}")
+        if dropped[from_reset]:
+            print(f"reset_cone_check: {from_reset} also changes the inputs {' '.join(sorted(dropped[from_reset]))}")
 
         # Find the flops of the sending clock that reach a flop or macro of the receiving clock
         senders = set()
@@ -266,6 +277,8 @@ def main():
             for kind, term in sorted(terms):
                 if kind == "flop" and from_reset in netlist.async_resets(term, memo):
                     problems.append(f"term {netlist.flop_name(term)} cleared asynchronously by {from_reset}")
+                if kind == "port" and term in dropped[from_reset]:
+                    problems.append(f"term {term}, an input that {from_reset} pulls low at once")
                 if kind == "undriven":
                     problems.append(f"undriven term {term}")
             flops = sorted({netlist.flop_name(term) for kind, term in terms if kind == "flop"})
