@@ -126,7 +126,7 @@ reset-check:
 reset-check-netlist: synth
 	scripts/reset_check.sh --netlist $(FLOW_BUILD)/synth.v
 
-# Reset terms in the D cones of the axi_clk flops that feed clk (Yosys), and its check on a bad copy
+# Reset terms in the D cones of the flops that feed the other clock, both ways (Yosys), and its check on spoiled copies
 reset-cone-check:
 	$(PYTHON) scripts/reset_cone_check.py
 	tests/cases/reset_cone_bad.sh rtl

@@ -82,6 +82,9 @@ module regs_tb;
   logic model_reset_seen = 1'b0;
   logic ready_reset_seen = 1'b0;
   logic write_ready_shown = 1'b0;
+  logic [11:0] shown_addr;
+  logic [31:0] shown_data;
+  logic [3:0]  shown_strb;
 
   always @(negedge axi_rst_n) begin
     master_reset_seen = 1'b1;
@@ -89,10 +92,14 @@ module regs_tb;
     ready_reset_seen = 1'b1;
   end
 
-  // Keep the write ready as shown just after each axi_clk edge, before any AXI reset
+  // Keep the write ready and the offered write as shown just after each axi_clk edge, before
+  // any AXI reset
   always @(posedge axi_clk) begin
     #0.05;
     write_ready_shown = s_axi_awready;
+    shown_addr = s_axi_awaddr;
+    shown_data = s_axi_wdata;
+    shown_strb = s_axi_wstrb;
   end
 
   // AXI master with request queues and optional random traffic
@@ -221,6 +228,7 @@ module regs_tb;
   logic       arm_counting = 1'b0;
   int         arm_offset = 0;
   int         arm_count = 0;
+  int         arm_ready_edges = -1;
   logic [4:0] arm_bits = 5'd0;
 
   always @(posedge clk) begin
@@ -250,12 +258,24 @@ module regs_tb;
       gap = request_gap;
       request_pending = 1'b0;
     end
-    // A ready seen at a mid edge means the handshake is on the next edge
-    // and the write reaches the registers on the edge after that
-    if (arm_waiting && !aligned && s_axi_awready && s_axi_awvalid && s_axi_wvalid) begin
+    // Check that the armed write got its ready as counted
+    if (arm_ready_edges >= 0) begin
+      arm_ready_edges = arm_ready_edges + 1;
+      if (s_axi_awready) begin
+        if (arm_ready_edges != 2) begin
+          check(1'b0, $sformatf("armed write got its ready %0d clk edges after the offer, expected 2", arm_ready_edges));
+        end
+        arm_ready_edges = -1;
+      end
+    end
+    // A write offered without its ready at a mid edge gets its ready on the next edge, its
+    // handshake on the aligned edge after that, and reaches the registers on the following mid
+    // edge. An event input reaches the registers one clk edge after it is sampled.
+    if (arm_waiting && !aligned && !s_axi_awready && s_axi_awvalid && s_axi_wvalid) begin
       arm_waiting = 1'b0;
       arm_counting = 1'b1;
-      arm_count = arm_offset + 1;
+      arm_count = arm_offset + 2;
+      arm_ready_edges = 0;
     end
     if (arm_counting) begin
       if (arm_count == 0) begin
@@ -314,6 +334,15 @@ module regs_tb;
   logic [7:0]  model_hop_max;
   logic [15:0] model_hops;
   logic        irq_expected = 1'b0;
+  logic        done_copy = 1'b0;
+  logic        framing_copy = 1'b0;
+  logic        id_copy = 1'b0;
+  logic        codeword_copy = 1'b0;
+  logic [4:0]  count_copy = 5'd0;
+  logic        hop_copy = 1'b0;
+  logic [7:0]  gap_copy = 8'd0;
+  logic        busy_copy = 1'b0;
+  logic        in_sync_copy = 1'b0;
   int          irq_skip = 4;
 
   // Accepted transfers and expected responses
@@ -399,15 +428,15 @@ module regs_tb;
       check(1'b0, $sformatf("format %h enable %b, expected %h %b", format, enable, model_format, model_enable));
     end
 
-    // Apply a write whose ready was shown when axi_rst_n came, if its address and data are
-    // still offered at this edge, and expect no response
+    // Apply a write whose ready was shown when axi_rst_n came, with the address and data
+    // offered then, and expect no response
     if (aligned) begin
-      if (ready_reset_seen && write_ready_shown && s_axi_awvalid && s_axi_wvalid) begin
+      if (ready_reset_seen && write_ready_shown) begin
         write_due = 1'b1;
         write_caught = core_reset_model;
-        write_addr = s_axi_awaddr;
-        write_data = s_axi_wdata;
-        write_strb = s_axi_wstrb;
+        write_addr = shown_addr;
+        write_data = shown_data;
+        write_strb = shown_strb;
         writes_in_reset = writes_in_reset + 1;
       end
       ready_reset_seen = 1'b0;
@@ -537,8 +566,8 @@ module regs_tb;
       end
     end
 
-    // Register update for this clk edge
-    set_bits = {cw_err_valid && cw_err_count != 5'd0, id_error, framing_error, seg_done};
+    // Register update for this clk edge, from the event inputs of the edge before
+    set_bits = {codeword_copy && count_copy != 5'd0, id_copy, framing_copy, done_copy};
     clear_bits = 4'd0;
     counter_clear = 1'b0;
     if (register_clear_model) begin
@@ -583,10 +612,10 @@ module regs_tb;
         status_collisions = status_collisions + 1;
       end
       model_status = (model_status & ~clear_bits) | set_bits;
-      model_busy = busy;
-      model_in_sync = in_sync;
+      model_busy = busy_copy;
+      model_in_sync = in_sync_copy;
       if (counter_clear) begin
-        if (set_bits != 4'd0 || hop_pulse) begin
+        if (set_bits != 4'd0 || hop_copy) begin
           counter_collisions = counter_collisions + 1;
         end
         model_segments = 16'd0;
@@ -596,16 +625,27 @@ module regs_tb;
         model_hop_max = 8'd0;
         model_hops = 16'd0;
       end else begin
-        model_segments = model_segments + 16'(seg_done);
-        model_framing = model_framing + 16'(framing_error);
-        model_id = model_id + 16'(id_error);
-        model_codeword = model_codeword + (cw_err_valid ? 16'(cw_err_count) : 16'd0);
-        model_hops = model_hops + 16'(hop_pulse);
-        if (hop_pulse && hop_gap > model_hop_max) begin
-          model_hop_max = hop_gap;
+        model_segments = model_segments + 16'(done_copy);
+        model_framing = model_framing + 16'(framing_copy);
+        model_id = model_id + 16'(id_copy);
+        model_codeword = model_codeword + (codeword_copy ? 16'(count_copy) : 16'd0);
+        model_hops = model_hops + 16'(hop_copy);
+        if (hop_copy && gap_copy > model_hop_max) begin
+          model_hop_max = gap_copy;
         end
       end
     end
+
+    // Copy the event inputs, which reach the registers one clk edge later
+    done_copy = seg_done;
+    framing_copy = framing_error;
+    id_copy = id_error;
+    codeword_copy = cw_err_valid;
+    count_copy = cw_err_count;
+    hop_copy = hop_pulse;
+    gap_copy = hop_gap;
+    busy_copy = busy;
+    in_sync_copy = in_sync;
 
     // A read returns the registers after this edge, a same-cycle write included
     if (read_due && !aligned) begin
