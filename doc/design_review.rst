@@ -109,23 +109,29 @@ run that covers it. Where a cover has not run yet, the README's results table an
        strobe can be cut by ``axi_rst_n``.
      - Serious
      - Every flop that feeds the other domain is cleared through D by its reset synchronized at
-       both edges, so both crossings stay timed paths. No term in the D cone of an ``axi_clk``
-       flop that feeds ``clk`` comes from a flop that ``axi_rst_n`` clears asynchronously. The
-       write strobe takes a copy of the write ready cleared through D, so a write lands whole
-       or not at all. The ``clk`` side is not closed: the registers' event and status inputs
-       (``seg_done``, the error and hop pulses, busy and ``in_sync``) come from core flops
-       that ``rst_n`` clears asynchronously. A read whose data is taken at the second ``clk``
-       edge after ``rst_n`` falls can still return a counter or status bit captured as they
-       clear, with OKAY. Closing it would move every event a cycle later, and it is left open.
-     - Bench runs ``reset`` and ``axi_reset``; ``crossings`` in sign-off. ``make
-       reset-cone-check`` (in ``make ci``) walks the D cones of the ``axi_clk`` flops that feed
-       ``clk`` (``write_enable`` and ``write_data``) in the RTL as Yosys elaborates it and
-       fails on any term that ``axi_rst_n`` clears asynchronously. It passes, and it fails as
-       expected on a copy whose strobe takes ``write_ready``. It shows structure only: it does
-       not judge the netlist, timing or how soon the copy settles when the reset meets its
-       edge, which is left to STA, and it does not cover the ``clk`` side. Run with
-       ``--crossing clk:rst_n:axi_clk`` it lists the 27 open terms above and fails. A
-       two-state simulation cannot show a torn write, so no bench run covers it.
+       both edges, so both crossings stay timed paths. No flop that the other domain samples
+       has, in its D cone, a flop that its own domain's reset clears at once or an AXI valid
+       input, which a master in ``axi_rst_n`` drops at once. The register file copies its event
+       and status inputs (``seg_done``, the error and hop pulses, busy and ``in_sync``), which
+       come from core flops that ``rst_n`` clears at once, into flops without reset, and the
+       counters, INT_STATUS and STATUS take the copies, so every event reaches them one
+       ``clk`` cycle after its source. On the AXI side one grant flop, cleared
+       through D, samples the ready decision and the valid inputs. The write strobe takes the
+       grant alone, and the strobe and data flops take the address decode and data held from
+       the edge at which the ready rose, so a write lands whole or not at all.
+     - Bench runs ``reset`` and ``axi_reset``, the unit bench's AXI reset runs, and
+       ``crossings`` in sign-off. ``make reset-cone-check`` (in ``make ci``) walks the D cones
+       of the flops that feed the other clock, both ways, in the RTL as Yosys elaborates it,
+       and fails on a term that the sending domain's reset clears at once or on an AXI valid
+       input where ``axi_rst_n`` is that reset. It passes, it failed on release 1.2's RTL
+       (749828a) with 29 terms (27 on the ``clk`` side, ``awvalid`` and ``wvalid`` on the
+       AXI side), and it fails on each of four spoiled copies. It shows structure only. It
+       does not judge the netlist or timing, nor how soon a copy or the grant flop settles
+       when a reset meets its edge, which rests on the full cycle that follows. It counts
+       neither the reset pins themselves, which the clear synchronizers sample on purpose, nor
+       the AXI address, data and strobe inputs, which are taken to be held until the valid
+       inputs fall. It judges a flop of several bits on the cones of all its bits together.
+       A two-state simulation cannot show a torn capture, so no bench run covers it.
    * - S2
      - AXI accepts and loses register writes while the core registers are in reset.
      - Serious

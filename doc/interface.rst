@@ -124,8 +124,9 @@ increased by 1, 2, 3 and 4.
    * - Input
      - Outcome
    * - A complete, well-framed segment
-     - Decoded and written out. SEGMENTS increments and INT_STATUS.done is set when its last
-       word is taken on ``fs_`` (``fs_valid`` and ``fs_ready`` both 1).
+     - Decoded and written out. SEGMENTS increments and INT_STATUS.done is set at the second
+       ``clk`` edge after the edge at which its last word is taken on ``fs_`` (``fs_valid``
+       and ``fs_ready`` both 1).
    * - The first word after a segment's ``in_last`` is not a valid start
      - One ID error. Words are dropped up to and including the next ``in_last``. When that word
        itself carries ``in_last``, only it is dropped and the next word must be a start.
@@ -324,9 +325,9 @@ Resets
        abandoned. Decoding goes on unchanged, and every register keeps its value.
      - The AXI ready outputs and ``irq`` return on the third ``axi_clk`` edge after
        ``axi_rst_n`` rises, and the next access is served normally. A write lands whole or
-       not at all. It is applied without a response when its handshake was complete when the
-       reset came, or when its ready outputs were high and ``awvalid`` and ``wvalid`` are
-       still high at the next ``axi_clk`` edge.
+       not at all. It is applied, without a response, when its handshake was complete or its
+       ready outputs were high when the reset came, with the address, data and strobes that
+       were offered when the ready outputs rose.
 
 ``test_mode`` = 1 bypasses both reset synchronizers, so a reset acts straight from its pin.
 Hold both reset pins inactive during scan shift.
@@ -341,3 +342,8 @@ period later, and ``bvalid`` rises at the next ``axi_clk`` edge. A read returns 
 state after that same ``clk`` edge. Each channel takes one access every three ``axi_clk``
 cycles while ``bready`` and ``rready`` are high, and a response is held stable until it is
 taken. ``irq`` follows a change of status or enable at the next ``axi_clk`` edge.
+
+The core's events and status reach the registers through a copy flop. A counter or INT_STATUS
+bit changes at the second ``clk`` edge after the edge at which the core flags its event, and
+the STATUS bits follow busy and the hunt two ``clk`` edges late. A read that meets an event or
+a ``rst_n`` assertion returns the value from before or after it, never a mix.
