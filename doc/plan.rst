@@ -428,8 +428,8 @@ bar is therefore +0.6 ns of ideal-clock slack at detailed placement for every pa
 no negative slack at the end of global routing. A group that misses the bar at placement is
 closed in the RTL or the floorplan rather than left to repair. These figures come from two
 passes, so the bar is an estimate, and each new pass is compared with it. The eighth pass lost
-0.33 ns from detailed placement to sign-off, within the bar, but it started from +0.052 ns
-and so misses the bar at both stages.
+0.33 ns from detailed placement to sign-off and the ninth pass 0.001 ns, both within the bar,
+but they started from +0.052 and -0.316 ns and so miss the bar at both stages.
 
 Clock tree
 ----------

@@ -259,6 +259,17 @@ run is in the file named in the last column.
      - 88,591
      - 1,715,581
      - eighth_pass.rst
+   * - ninth pass, the reset crossing mends (ab3e07f), ``make gds`` and the items of ``make
+       signoff``
+     - sign-off, every item, release 1.3
+     - -0.32 (sign-off, extracted)
+     - -2.5
+     - +0.050 (fast, extracted)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 88,608
+     - 1,720,703
+     - ninth_pass.rst
    * - slew and load mending in the routed ECO, on the b7e0dc8 routed database (392ebe9)
      - routed ECO database
      - -0.98 (ECO's extraction)
