@@ -84,7 +84,9 @@ not checked, the SRAMs' insides not checked), and LVS, antennas, gate-level simu
 Coverage is 99.6% of lines (2,547 of 2,558) and 98.8% of branches (1,115 of 1,128), and the
 mutants 27 of 30 and 18 of 20, with the five survivors that the plan argues equivalent. The
 workload power is 145.3 mW at the typical corner (an estimate: activity without cell delays),
-and register clock pin slew 47.7 ps at the worst pin.
+and register clock pin slew 47.7 ps at the worst pin. The well table's marker file again holds
+260 ``NW.b1`` markers, which the run does not count. Their places were not read on this pass
+(the eighth pass's record finds them inside the two 256x32 SRAMs).
 
 Setup at the slow corner in ``func`` reads -0.317 ns on 19 of 25,939 endpoints (TNS -2.517
 ns), every failing path from the allocator's ``scope[0]`` to the table's ``spare_q`` and
