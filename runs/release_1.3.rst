@@ -1,8 +1,8 @@
 Release 1.3
 ===========
 
-Release 1.3 of ``dvdec`` is the commit whose message begins "Release 1.3", made from the routed database of the ninth pass
-(``runs/ninth_pass.rst``), which lays out the RTL of ab3e07f with the register block's reset
+Release 1.3 of ``dvdec`` is commit cd2a1c5, which adds documents to 712af02. It is made from
+the routed database of the ninth pass (``runs/ninth_pass.rst``), which lays out the RTL of ab3e07f with the register block's reset
 crossings closed on both sides (design review, row S1). Its figures are in ``runs/signoff.csv``
 (53c08b6). The block is **not signed off**: setup at the slow corner and the project's clock
 report are open, and the release bars fail on the first. Release 1.3 replaces release 1.2
