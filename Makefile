@@ -9,7 +9,7 @@ CASES := workload spill spill_chain errors rst_tail right_edge format_change mod
 
 .PHONY: all cases model-check lint bench unit ci ci-signoff ci-flow floorplan-check-place early signoff signoff-run \
   floorplan-check-final scan-shift-final clean reset-check reset-check-netlist scan-shift scan-shift-cut flow-bad eco-rounds-bad \
-  unit-size flop-report release reset-cone-check
+  unit-size flop-report release reset-cone-check antenna-strict antenna-strict-bad
 
 all: dplace
 
@@ -57,13 +57,14 @@ ci-flow: floorplan-check-place scan-shift
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff-early
 
-ci: model-check bench unit reset-cone-check eco-rounds-bad ci-signoff ci-flow early
+ci: model-check bench unit reset-cone-check eco-rounds-bad antenna-strict-bad ci-signoff ci-flow early
 
 # Whole sign-off from a clean checkout, with the project's own checks
 # Every item runs even when an earlier one failed. The checks get the built stages as made (-o),
 # so that a failed stage is not run again for each of them and a check fails on the missing database.
 SIGNOFF_ITEMS := build:gds views:views signoff-run:signoff-run clock-report:clock-report \
-  reset-check:reset-check scan-shift-final:scan-shift-final floorplan-check-final:floorplan-check-final
+  reset-check:reset-check scan-shift-final:scan-shift-final floorplan-check-final:floorplan-check-final \
+  antenna-strict:antenna-strict
 BUILT_STAGES := -o gds -o finish -o cts
 SIGNOFF_LOGS ?= $(FLOW_BUILD)/signoff_items
 
@@ -156,3 +157,14 @@ flow-bad: place
 
 eco-rounds-bad:
 	tests/cases/eco_rounds_bad.sh build/eco_rounds_bad
+
+# Antennas on the GDS, SRAMs' own metal and gates included, with a driver or diode counted only
+# from the metal layer that joins it (scripts/antenna_strict.sh), and the check on small layouts
+ANTENNA_THREADS ?= 8
+export ANTENNA_THREADS
+
+antenna-strict: gds
+	scripts/antenna_strict.sh $(FLOW_BUILD)/final.gds dvdec $(FLOW_BUILD)/antenna_strict
+
+antenna-strict-bad:
+	tests/cases/antenna_strict_bad.sh

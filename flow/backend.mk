@@ -15,18 +15,18 @@ cts: dplace
 	$(call flow_stage,cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/detail_place.odb,$(OPENROAD) -exit flow/cts.tcl,$(FLOW_BUILD)/cts.odb)
 
 groute: cts
-	$(call flow_stage,groute,flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/cts.odb,$(OPENROAD) -exit flow/groute.tcl,$(FLOW_BUILD)/groute.odb)
+	$(call flow_stage,groute,flow/groute.tcl flow/backend.tcl flow/diodes.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/cts.odb,$(OPENROAD) -exit flow/groute.tcl,$(FLOW_BUILD)/groute.odb)
 
 droute: groute
-	$(call flow_stage,droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/groute.odb,$(OPENROAD) -exit flow/droute.tcl,$(FLOW_BUILD)/droute.odb)
+	$(call flow_stage,droute,flow/droute.tcl flow/backend.tcl $(FLOW_COMMON) $(FLOW_BUILD)/groute.odb,$(OPENROAD) -exit flow/droute.tcl,$(FLOW_BUILD)/droute.odb)
 
 # Repair slew, load, setup and hold on the extracted wires, and route the changed nets again, in
 # rounds that are kept only when they improve on their input
 eco: droute
-	$(call flow_stage,eco,flow/eco_rounds.py flow/eco.tcl flow/extract.tcl flow/time_mode.tcl flow/backend.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/droute.odb,OPENROAD=$(OPENROAD) $(PYTHON) flow/eco_rounds.py,$(FLOW_BUILD)/eco.odb)
+	$(call flow_stage,eco,flow/eco_rounds.py flow/eco.tcl flow/extract.tcl flow/time_mode.tcl flow/backend.tcl flow/diodes.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/droute.odb,OPENROAD=$(OPENROAD) $(PYTHON) flow/eco_rounds.py,$(FLOW_BUILD)/eco.odb)
 
 finish: eco
-	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco.odb,$(OPENROAD) -exit flow/finish.tcl,$(FLOW_BUILD)/final.odb)
+	$(call flow_stage,finish,flow/finish.tcl flow/backend.tcl flow/diodes.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco.odb,$(OPENROAD) -exit flow/finish.tcl,$(FLOW_BUILD)/final.odb)
 
 # Extraction of the finished database, nominal and scaled to each corner as the ECO's
 # The clock report and the hand-off views read final_slow.spef and final_fast.spef.

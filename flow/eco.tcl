@@ -1,6 +1,7 @@
 # Electrical, setup and hold ECO on the routed database
 source flow/common.tcl
 source flow/backend.tcl
+source flow/diodes.tcl
 set start [clock seconds]
 proc progress {text} {
   puts [format "ECO: %s (%.1f min)" $text [expr {([clock seconds] - $::start) / 60.0}]]
@@ -214,6 +215,10 @@ repair_timing -hold -hold_margin 0.05
 progress [format "hold repaired, %.3f ns fast, %.3f ns slow" \
   [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 
+# Give a diode to each SRAM input and SRAM-driven cell input that a new buffer took away from its
+# diode (flow/diodes.tcl)
+place_pin_diodes "ECO"
+
 # Legalize with unchanged cells locked, so that only new and resized cells move
 set held {}
 foreach inst [$block getInsts] {
@@ -229,6 +234,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+check_pin_diodes "ECO" 0
 
 # Count new, resized and removed cells
 set added 0

@@ -1,6 +1,7 @@
 # Fill and final views
 source flow/common.tcl
 source flow/backend.tcl
+source flow/diodes.tcl
 open_design $build_dir/eco.odb
 
 # Fill the rows with plain fill cells
@@ -17,6 +18,8 @@ foreach net {VDD VSS} {
 
 # Write the final views
 report_stage final
+# Count the SRAM inputs and SRAM-driven cell inputs without a diode beside them
+report_figures final [list "pins_without_diode [check_pin_diodes final 0]"]
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_masters $build_dir/final.v

@@ -1,6 +1,7 @@
 # Global routing
 source flow/common.tcl
 source flow/backend.tcl
+source flow/diodes.tcl
 open_design $build_dir/cts.odb
 set_thread_count [expr {[info exists ::env(STAGE_THREADS)] ? $::env(STAGE_THREADS) : 4}]
 set ::clock_tree_built 1
@@ -13,6 +14,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Place a diode beside each SRAM input and each cell input that an SRAM output drives
+# (flow/diodes.tcl)
+give_pin_diodes "Pin diodes"
 
 # Route, and stop on any overflow
 # global_route fails when congestion remains, after writing the report that locates it.
@@ -70,10 +75,13 @@ global_route -end_incremental -congestion_report_file $build_dir/groute_congesti
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.03
+place_pin_diodes "Hold repair"
 join_fences "Hold repair"
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_hold.rpt
 check_placement -verbose
+global_connect
+check_pin_diodes groute
 
 # Report timing on the routed estimate
 read_constraints $func_sdc
