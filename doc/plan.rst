@@ -678,6 +678,17 @@ TopMetal1 straps. Signals use Metal1
 to Metal5, and TopMetal2 belongs to the chip. The static drop must stay within 3% on each rail,
 fed at the TopMetal1 pins.
 
+Antennas
+--------
+
+Every SRAM input has a diode of its own (``sg13g2_antennanp``) just beyond the 40 um halo, and
+every cell input that an SRAM output drives has one beside it. They are placed before global
+routing and topped up after any repair that splits such a net. ``check_antennas`` counts neither
+the SRAM's own metal nor its gates, and the metal inside the macro already takes up to 70 of the
+ratio's 200 on an input (the macro LEF's ``ANTENNAMAXAREACAR``). A driver or diode protects a
+gate only from the metal layer that joins it, so the diode must join the pin below the long
+routed metal. ``repair_antennas`` mends the other nets after global and detailed routing.
+
 Size
 ----
 
@@ -993,7 +1004,9 @@ reset-check`` simulates the RTL in four-state Icarus, as Yosys elaborates it, an
 unknown control output after each reset. ``make scan-shift`` shifts patterns through all eight
 chains of the placed netlist. ``scripts/check_floorplan.tcl`` holds the floorplan to the
 utilization, keep-outs, pin sides and order, macro orientation and routing layers, and the
-placed and finished databases to the port-register bound under Floorplan. Each of these was
+placed and finished databases to the port-register bound under Floorplan. ``make antenna-strict`` runs a copy of the kit's antenna deck on the final GDS, SRAMs included,
+in which a driver or diode counts only from the metal layer that joins it, and fails on any
+marker. Each of these was
 seen to fail once on a bad input kept under ``tests/cases``. ``make floorplan-check`` runs the
 floorplan bad-input cases (``tests/cases/floorplan_bad.sh``) on the placed database, and
 ``make unit`` runs the unit benches' own case, which spoils one expectation for each simulator

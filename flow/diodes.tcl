@@ -1,21 +1,14 @@
-# Antenna diodes at the SRAMs' pins
-#
-# An SRAM's gates and its own wiring lie inside the macro, where check_antennas does not count
-# them: an input pin's own metal takes up to about a third of the kit's ratio (its LEF's
-# ANTENNAMAXAREACAR), and a driver or diode protects the gate only from the metal layer that joins
-# it to the gate (SG13G2 Layout Rules, Antenna Rules, Ant.b). So a diode sits beside each SRAM
-# input, just outside the macro's halo, and beside each cell input that an SRAM output drives,
-# whatever route the net takes; repair_antennas still mends the other nets.
+# Antenna diodes at the SRAM pins
 
 set pin_diode_master sg13g2_antennanp
-# A diode counts as beside an SRAM input within this reach of the halo's edge, and beside a cell
-# input within this reach of the pin: the diodes of an SRAM's address and control pins, which lie
-# close together, fill the first rows beyond the halo
+# Reach beyond the halo, or from a cell input
+# The diodes of an SRAM's address and control pins, which lie close together, fill several rows.
 set pin_diode_reach 20.0
 
-# The pins that need a diode beside them: a list of {iterm net px py reach x y}, in DBU, where px
-# and py locate the pin, reach is the distance from it within which a diode counts, and x and y
-# are the place for a new diode
+# List the pins that need a diode, as {iterm net px py reach x y} in DBU
+# check_antennas counts neither an SRAM's own metal (up to a third of the ratio on an input) nor
+# its gates, and a driver protects a gate only from the layer that joins it. So each SRAM input
+# gets a diode just beyond the halo, and each cell input that an SRAM output drives one beside it.
 proc pin_diode_targets {} {
   global macro_halo pin_diode_reach
   set block [ord::get_db_block]
@@ -34,7 +27,7 @@ proc pin_diode_targets {} {
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
       set type [[$iterm getMTerm] getIoType]
       if {$type eq "INPUT"} {
-        # Outward from the macro's edge nearest the pin, past the halo
+        # Go out from the macro's edge nearest the pin, past the halo
         set pin [$iterm getBBox]
         set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -52,7 +45,7 @@ proc pin_diode_targets {} {
         set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
         lappend targets [list $iterm $net $px $py [expr {$gap + round($pin_diode_reach * $dbu)}] $x $y]
       } elseif {$type eq "OUTPUT"} {
-        # Beside each cell input that the output drives
+        # Take each cell input that the output drives
         foreach sink [$net getITerms] {
           set sink_inst [$sink getInst]
           if {[[$sink_inst getMaster] isBlock] || [[$sink getMTerm] getIoType] ne "INPUT"} continue
@@ -70,7 +63,7 @@ proc pin_diode_targets {} {
   return $targets
 }
 
-# The distance in DBU from a pin to the nearest diode on its net, or -1 when the net has none
+# Find the nearest diode on a net, in DBU, or -1
 proc pin_diode_distance {net px py} {
   set best -1
   foreach iterm [$net getITerms] {
@@ -87,10 +80,7 @@ proc pin_diode_distance {net px py} {
   return $best
 }
 
-# Add diodes, and return how many were added: with "each", one for every target; otherwise one
-# for each target with no diode on its net within its reach, such as one that a new buffer took
-# from its diode. The diodes are placed where pin_diode_targets puts them, and the caller
-# legalizes them.
+# Add a diode for every target ("each"), or for each without one in reach, unlegalized
 proc place_pin_diodes {stage {mode missing}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::pin_diode_master]
@@ -120,9 +110,7 @@ proc place_pin_diodes {stage {mode missing}} {
   return $added
 }
 
-# Count the targets with no diode on their net within reach, print them, the farthest nearest
-# diode and the number of diodes on the targets' nets, and fail when there are any and the caller
-# asks it to
+# Count the targets without a diode in reach
 proc check_pin_diodes {stage {fatal 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -158,8 +146,9 @@ proc check_pin_diodes {stage {fatal 1}} {
   return $missing
 }
 
-# Give every target a diode of its own, legalize, and add one where legalizing took a target's
-# diode beyond its reach, in at most three rounds
+# Give every target a diode and legalize
+# Legalizing pushes some diodes of an SRAM's crowded address pins beyond reach, so a second and
+# third round add one where that happened.
 proc give_pin_diodes {stage} {
   set mode each
   for {set round 0} {$round < 3} {incr round} {

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Report the markers of the strict antenna deck (scripts/antenna_strict.sh) from its KLayout
-report database, and fail on any marker.
-
-Fails as well when the report is missing or unreadable, when a rule of the deck is missing
-from it, or when a marker's rule or value cannot be read.
-"""
+"""Markers of the strict antenna check"""
 import re
 import sys
 import xml.etree.ElementTree as ET

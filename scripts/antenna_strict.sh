@@ -1,22 +1,10 @@
 #!/bin/bash
-# Antenna check of a GDS in which a driver or diode protects a gate only from the metal layer
-# that joins it to the gate
-#
-# The kit's antenna deck (SG13G2 Layout Rules, Antenna Rules) lets any diode on a net lift the
-# whole net to the diode limit of Ant.e, even one that only a higher metal joins. This check
-# makes a copy of that deck at run time, in OUTDIR outside the repository, with three edits:
-# no net counts as protected as a whole, a diode is read on every layer's net, and a layer's
-# metal counts against the gate only while no diode or driver is joined to the gate through
-# that layer and those below it. Every net is then held to the Ant.b ratio. The GDS holds the
-# SRAMs' own metal and gates, which check_antennas does not see.
-#
-# Usage: scripts/antenna_strict.sh GDS TOPCELL OUTDIR
-# Fails on any marker, on a deck whose edits did not all apply, on a run that fails or a report
-# that is missing, unreadable or lacks a rule.
+# Strict antenna check of a GDS
 set -euo pipefail
 
 if [ $# -ne 3 ]; then
   echo "usage: $0 GDS TOPCELL OUTDIR"
+  echo "fails on any marker, a deck edit that did not apply, a failed run or an incomplete report"
   exit 2
 fi
 gds=$(realpath -m "$1")
@@ -37,7 +25,10 @@ command -v "$KLAYOUT" >/dev/null || fail "no $KLAYOUT on PATH"
 mkdir -p "$out"
 rm -f "$out/strict.drc" "$out/strict.lyrdb" "$out/strict.log" "$out/strict.rpt"
 
-# The three edits, and the deck's own folder for its rule values
+# Copy the kit's deck with three edits, outside the repository
+# The kit's deck lifts a whole net to the Ant.e limit for any diode on it, even one that only a
+# higher metal joins. The copy holds every gate to Ant.b and counts a layer's metal only while no
+# diode or driver is joined to the gate through that layer and those below it.
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
     -e 's/{ var =>/{ "d" => diode, var =>/' \
     -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -49,6 +40,7 @@ for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 :
   [ "$count" = 1 ] || fail "the edit giving \"$edit\" applied $count times, not once; the kit's deck has changed"
 done
 
+# Run the deck and report its markers
 echo "antenna-strict: $gds ($top), $threads threads, deck $out/strict.drc"
 start=$(date +%s)
 if ! "$KLAYOUT" -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" \

@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Write the small layouts on which the strict antenna check is tried (tests/cases/antenna_strict_bad.sh).
-
-Each layout holds one NMOS gate of 0.13 x 0.5 um whose poly is contacted up to Metal1:
-  bare   a Metal3 wire of 100 um on the gate and no diode: 308 times the gate area, over the
-         Ant.b ratio of 200, which both the kit's deck and the strict check flag
-  late   a Metal2 wire of 100 um on the gate and a diode that only a Metal3 bridge joins, which
-         the kit's deck passes and the strict check flags on Metal2
-  early  the bare layout with a diode joined to the gate on Metal1, which protects it on every
-         layer, so the strict check passes
-Usage: antenna_gds.py OUTDIR  (writes bare.gds, late.gds and early.gds, top cell dvdec)
-"""
+"""Small layouts for the strict antenna check"""
 import os
 import sys
 
@@ -19,6 +9,8 @@ LAYERS = {"Activ": (1, 0), "GatPoly": (5, 0), "Cont": (6, 0), "Metal1": (8, 0), 
           "Metal2": (10, 0), "Via2": (29, 0), "Metal3": (30, 0)}
 
 
+# Each holds an NMOS gate of 0.13 x 0.5 um with 100 um of wire on it (308 times its area): bare
+# has no diode, late a diode that only a Metal3 bridge joins, and early a diode joined on Metal1.
 def layout(name, plate_layer, diode):
     ly = kdb.Layout()
     ly.dbu = 0.001

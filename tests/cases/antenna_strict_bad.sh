@@ -1,9 +1,8 @@
 #!/bin/bash
-# The strict antenna check (scripts/antenna_strict.sh) on small layouts written by
-# tests/cases/antenna_gds.py: it must flag a gate under 100 um of Metal3 with no diode, and a gate
-# under 100 um of Metal2 whose diode only a Metal3 bridge joins (which the kit's own deck passes),
-# pass the same gate with its diode joined on Metal1, and fail on a missing GDS and on reports
-# that are unreadable or lack a rule.
+# Strict antenna check on small layouts
+# A gate under 100 um of Metal3 without a diode, and one under 100 um of Metal2 whose diode only a
+# Metal3 bridge joins (the kit's own deck passes it), must fail. The same gate with its diode
+# joined on Metal1 must pass.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 work=$(mktemp -d)
