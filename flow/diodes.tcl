@@ -4,6 +4,7 @@ set pin_diode_master sg13g2_antennanp
 # Reach beyond the halo, or from a cell input
 # The diodes of an SRAM's address and control pins, which lie close together, fill several rows.
 set pin_diode_reach 20.0
+set pin_diode_locked {}
 
 # List the pins that need a diode, as {iterm net px py reach x y} in DBU
 # check_antennas counts neither an SRAM's own metal (up to a third of the ratio on an input) nor
@@ -63,54 +64,156 @@ proc pin_diode_targets {} {
   return $targets
 }
 
-# Find the nearest diode on a net, in DBU, or -1
-proc pin_diode_distance {net px py} {
-  set best -1
+# Find the nearest diode or cell driver on a net, or only driver, as {distance inst} in DBU
+# A driver's diffusion protects the gate as a diode does, so a tie cell beside a pin needs none.
+proc nearest_protection {net px py {kinds all}} {
+  set best {-1 NULL}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne $::pin_diode_master} continue
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set driver [expr {[[$iterm getMTerm] getIoType] eq "OUTPUT"}]
+    if {!$driver && ($kinds eq "drivers" || [$master getName] ne $::pin_diode_master)} continue
     set box [$inst getBBox]
     set dx [expr {max([$box xMin] - $px, $px - [$box xMax], 0)}]
     set dy [expr {max([$box yMin] - $py, $py - [$box yMax], 0)}]
     set distance [expr {hypot($dx, $dy)}]
-    if {$best < 0 || $distance < $best} {
-      set best $distance
+    if {[lindex $best 0] < 0 || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
     }
   }
   return $best
 }
 
-# Add a diode for every target ("each"), or for each without one in reach, unlegalized
+proc pin_diode_distance {net px py {kinds all}} {
+  return [lindex [nearest_protection $net $px $py $kinds] 0]
+}
+
+# Find the free site nearest a place, within reach, as {x y orient}, or an empty list
+proc free_diode_site {rows occupied_name x y reach width} {
+  upvar $occupied_name occupied
+  set best {}
+  set best_distance 0
+  foreach row $rows {
+    lassign $row row_y row_x count spacing orient
+    if {abs($row_y - $y) > $reach} continue
+    set need [expr {int(ceil(double($width) / $spacing))}]
+    set centre [expr {int(round(double($x - $row_x) / $spacing))}]
+    set span [expr {int($reach / $spacing)}]
+    for {set offset 0} {$offset <= $span} {incr offset} {
+      set found -1
+      foreach site [list [expr {$centre + $offset}] [expr {$centre - $offset}]] {
+        if {$site < 0 || $site + $need > $count} continue
+        set free 1
+        for {set i 0} {$i < $need} {incr i} {
+          if {[dict exists $occupied $row_y [expr {($row_x / $spacing) + $site + $i}]]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set found $site
+          break
+        }
+      }
+      if {$found >= 0} {
+        set site_x [expr {$row_x + $found * $spacing}]
+        set distance [expr {hypot($site_x - $x, $row_y - $y)}]
+        if {$distance <= $reach && ($best eq {} || $distance < $best_distance)} {
+          set best [list $site_x $row_y $orient]
+          set best_distance $distance
+        }
+        break
+      }
+    }
+  }
+  return $best
+}
+
+# Mark the sites of a placed cell as taken
+proc occupy_sites {occupied_name inst spacing} {
+  upvar $occupied_name occupied
+  set box [$inst getBBox]
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $spacing} {
+    dict set occupied [$box yMin] [expr {$x / $spacing}] 1
+  }
+}
+
+# Add a diode for every target without a driver in reach ("each"), or without either
+# With "each" the diodes go on free sites beside their pins and are locked, so that legalizing
+# moves the cells around them. Otherwise they go where pin_diode_targets puts them, to be moved
+# by the legalizer, because the design around them is already legal.
 proc place_pin_diodes {stage {mode missing}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::pin_diode_master]
+  set width [$master getWidth]
+  set rows {}
+  set spacing 0
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set spacing [$row getSpacing]
+    lappend rows [list $row_y $row_x [$row getSiteCount] $spacing [$row getOrient]]
+  }
+  set occupied {}
+  if {$mode eq "each"} {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+        occupy_sites occupied $inst $spacing
+      }
+    }
+  }
   set added 0
   set present 0
+  set unplaced 0
   set index 0
+  set needed {}
   foreach target [pin_diode_targets] {
     lassign $target iterm net px py reach x y
-    if {$mode ne "each"} {
-      set distance [pin_diode_distance $net $px $py]
-      if {$distance >= 0 && $distance <= $reach} {
-        incr present
-        continue
+    lassign [nearest_protection $net $px $py [expr {$mode eq "each" ? "drivers" : "all"}]] distance inst
+    if {$distance < 0 || $distance > $reach} {
+      lappend needed $target
+      continue
+    }
+    incr present
+    # Hold a driver that stands in for a diode where it is
+    if {$mode eq "each" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::pin_diode_locked $inst
+      occupy_sites occupied $inst $spacing
+    }
+  }
+  foreach target $needed {
+    lassign $target iterm net px py reach x y
+    set status PLACED
+    set orient R0
+    if {$mode eq "each"} {
+      set site [free_diode_site $rows occupied $x $y $reach $width]
+      if {$site ne {}} {
+        lassign $site x y orient
+        set status LOCKED
+      } else {
+        incr unplaced
       }
     }
     while {[$block findInst "pin_diode_$index"] ne "NULL"} {
       incr index
     }
     set diode [odb::dbInst_create $block $master "pin_diode_$index"]
-    $diode setOrient R0
+    $diode setOrient $orient
     $diode setLocation [expr {round($x)}] [expr {round($y)}]
-    $diode setPlacementStatus PLACED
+    $diode setPlacementStatus $status
     [$diode findITerm A] connect $net
+    if {$status eq "LOCKED"} {
+      occupy_sites occupied $diode $spacing
+      lappend ::pin_diode_locked $diode
+    }
     incr added
   }
-  puts "$stage: $added pin diodes added, $present pins had a diode on their net beside them"
+  puts "$stage: $added pin diodes added ($unplaced without a free site in reach), $present pins had a diode or driver beside them"
   return $added
 }
 
-# Count the targets without a diode in reach
+# Count the targets without a diode or driver in reach
 proc check_pin_diodes {stage {fatal 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -124,7 +227,7 @@ proc check_pin_diodes {stage {fatal 1}} {
     dict set nets [$net getName] $net
     set distance [pin_diode_distance $net $px $py]
     if {$distance < 0 || $distance > $reach} {
-      puts "$stage: no diode beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName] (net [$net getName])"
+      puts "$stage: no diode or driver beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName] (net [$net getName])"
       incr missing
     } else {
       set farthest [expr {max($farthest, $distance / double($dbu))}]
@@ -138,23 +241,26 @@ proc check_pin_diodes {stage {fatal 1}} {
       }
     }
   }
-  puts [format "%s: %d SRAM inputs and SRAM-driven cell inputs on %d nets with %d diodes; %d without a diode beside them; farthest nearest diode %.1f um" \
+  puts [format "%s: %d SRAM inputs and SRAM-driven cell inputs on %d nets with %d diodes; %d without a diode or driver beside them; farthest %.1f um" \
     $stage $count [dict size $nets] $diodes $missing $farthest]
   if {$missing && $fatal} {
-    error "$missing pins lack a diode beside them"
+    error "$missing pins lack a diode or driver beside them"
   }
   return $missing
 }
 
-# Give every target a diode and legalize
-# Legalizing pushes some diodes of an SRAM's crowded address pins beyond reach, so a second and
-# third round add one where that happened.
+# Give every target a diode or driver beside it, and legalize
+# A second and third round add a diode where legalizing took one beyond reach.
 proc give_pin_diodes {stage} {
   set mode each
   for {set round 0} {$round < 3} {incr round} {
     if {![place_pin_diodes $stage $mode]} break
     join_fences $stage
     legalize
+    foreach inst $::pin_diode_locked {
+      $inst setPlacementStatus PLACED
+    }
+    set ::pin_diode_locked {}
     set mode missing
   }
   global_connect

@@ -81,7 +81,7 @@ legalize
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_hold.rpt
 check_placement -verbose
 global_connect
-check_pin_diodes groute
+set pins_without_diode [check_pin_diodes groute 0]
 
 # Report timing on the routed estimate
 read_constraints $func_sdc
@@ -89,5 +89,6 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 5 > $build_dir/groute_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $build_dir/groute_hold.rpt
 report_stage groute
-report_figures groute [concat [list "antenna_violations $violations"] [slack_figures]]
+report_figures groute [concat [list "antenna_violations $violations" "pins_without_diode $pins_without_diode"] \
+  [slack_figures]]
 write_db $build_dir/groute.odb
