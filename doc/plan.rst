@@ -682,10 +682,10 @@ Antennas
 --------
 
 Every SRAM input has a diode (``sg13g2_antennanp``) or its own driver, often a tie cell, within
-20 um beyond the 40 um halo, and every cell input that an SRAM output drives has a diode within
-20 um. The diodes are placed on free sites and locked, with the drivers that stand in for them,
-while the cells around them are legalized, before global routing. They are topped up after any
-repair that splits such a net. ``check_antennas`` counts neither
+40 um beyond the 40 um halo, and every cell input that an SRAM output drives has a diode within
+40 um. The diodes are placed on free sites and locked, with the drivers that stand in for them,
+while the cells around them are legalized, before global routing. They are topped up in the same
+way after any repair that splits such a net. ``check_antennas`` counts neither
 the SRAM's own metal nor its gates, and the metal inside the macro already takes up to 70 of the
 ratio's 200 on an input (the macro LEF's ``ANTENNAMAXAREACAR``). A driver or diode protects a
 gate only from the metal layer that joins it, so the diode must join the pin below the long

@@ -3,7 +3,7 @@
 set pin_diode_master sg13g2_antennanp
 # Reach beyond the halo, or from a cell input
 # The diodes of an SRAM's address and control pins, which lie close together, fill several rows.
-set pin_diode_reach 20.0
+set pin_diode_reach 40.0
 set pin_diode_locked {}
 
 # List the pins that need a diode, as {iterm net px py reach x y} in DBU
@@ -140,9 +140,9 @@ proc occupy_sites {occupied_name inst spacing} {
 }
 
 # Add a diode for every target without a driver in reach ("each"), or without either
-# With "each" the diodes go on free sites beside their pins and are locked, so that legalizing
-# moves the cells around them. Otherwise they go where pin_diode_targets puts them, to be moved
-# by the legalizer, because the design around them is already legal.
+# The diodes go on free sites beside their pins and are locked, so that legalizing moves the
+# cells around them, until unlock_pin_diodes, and so are the diodes and drivers that already
+# protect a pin. With "each" every other cell may move, so only fixed cells block a site.
 proc place_pin_diodes {stage {mode missing}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::pin_diode_master]
@@ -155,11 +155,10 @@ proc place_pin_diodes {stage {mode missing}} {
     lappend rows [list $row_y $row_x [$row getSiteCount] $spacing [$row getOrient]]
   }
   set occupied {}
-  if {$mode eq "each"} {
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
-        occupy_sites occupied $inst $spacing
-      }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    if {$mode ne "each" || [$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+      occupy_sites occupied $inst $spacing
     }
   }
   set added 0
@@ -175,8 +174,8 @@ proc place_pin_diodes {stage {mode missing}} {
       continue
     }
     incr present
-    # Hold a driver that stands in for a diode where it is
-    if {$mode eq "each" && [$inst getPlacementStatus] eq "PLACED"} {
+    # Hold the diode or driver that protects the pin where it is
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend ::pin_diode_locked $inst
       occupy_sites occupied $inst $spacing
@@ -186,14 +185,12 @@ proc place_pin_diodes {stage {mode missing}} {
     lassign $target iterm net px py reach x y
     set status PLACED
     set orient R0
-    if {$mode eq "each"} {
-      set site [free_diode_site $rows occupied $x $y $reach $width]
-      if {$site ne {}} {
-        lassign $site x y orient
-        set status LOCKED
-      } else {
-        incr unplaced
-      }
+    set site [free_diode_site $rows occupied $x $y $reach $width]
+    if {$site ne {}} {
+      lassign $site x y orient
+      set status LOCKED
+    } else {
+      incr unplaced
     }
     while {[$block findInst "pin_diode_$index"] ne "NULL"} {
       incr index
@@ -249,6 +246,14 @@ proc check_pin_diodes {stage {fatal 1}} {
   return $missing
 }
 
+# Release what place_pin_diodes locked
+proc unlock_pin_diodes {} {
+  foreach inst $::pin_diode_locked {
+    $inst setPlacementStatus PLACED
+  }
+  set ::pin_diode_locked {}
+}
+
 # Give every target a diode or driver beside it, and legalize
 # A second and third round add a diode where legalizing took one beyond reach.
 proc give_pin_diodes {stage} {
@@ -257,10 +262,7 @@ proc give_pin_diodes {stage} {
     if {![place_pin_diodes $stage $mode]} break
     join_fences $stage
     legalize
-    foreach inst $::pin_diode_locked {
-      $inst setPlacementStatus PLACED
-    }
-    set ::pin_diode_locked {}
+    unlock_pin_diodes
     set mode missing
   }
   global_connect

@@ -230,6 +230,7 @@ foreach inst [$block getInsts] {
   }
 }
 legalize
+unlock_pin_diodes
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

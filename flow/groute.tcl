@@ -78,6 +78,7 @@ repair_timing -hold -hold_margin 0.03
 place_pin_diodes "Hold repair"
 join_fences "Hold repair"
 legalize
+unlock_pin_diodes
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_hold.rpt
 check_placement -verbose
 global_connect
