@@ -219,6 +219,19 @@ progress [format "hold repaired, %.3f ns fast, %.3f ns slow" \
 # diode (flow/diodes.tcl)
 place_pin_diodes "ECO"
 
+# Release the drivers that it held, keeping the diodes
+# A driver that stands in for a diode may be a new buffer, which is not yet on a site, and a
+# locked one fails the legalizer's site check (DPL-0033).
+set kept {}
+foreach inst $::pin_diode_locked {
+  if {[[$inst getMaster] getName] eq $::pin_diode_master} {
+    lappend kept $inst
+  } else {
+    $inst setPlacementStatus PLACED
+  }
+}
+set ::pin_diode_locked $kept
+
 # Legalize with unchanged cells locked, so that only new and resized cells move
 set held {}
 foreach inst [$block getInsts] {
