@@ -244,6 +244,12 @@ foreach inst [$block getInsts] {
 }
 legalize
 unlock_pin_diodes
+
+# Top the diodes up again where legalizing took a new driver away from its pins
+if {[place_pin_diodes "ECO, legalized"]} {
+  legalize
+}
+unlock_pin_diodes
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
