@@ -435,6 +435,7 @@ passes, so the bar is an estimate, and each new pass is compared with it. The ei
 0.33 ns from detailed placement to sign-off and the ninth pass 0.001 ns, both within the bar,
 but they started from +0.052 and -0.316 ns and so miss the bar at both stages. The tenth pass
 started from -0.187 ns and lost 0.55 ns, within the bar as well, and misses it at both stages.
+The eleventh pass has the same placement and lost 0.27 ns with the SRAM pin diodes.
 From placement repair on, slow drivers of paths under +0.6 ns are sized up or buffered,
 because a one-size cell on a long net leaves its path to where the placer happens to put it.
 

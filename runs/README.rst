@@ -281,6 +281,17 @@ run is in the file named in the last column.
      - 88,512
      - 1,726,897
      - tenth_pass.rst
+   * - eleventh pass, antenna diodes at the SRAM pins (899a923), ``make gds`` and the items of
+       ``make signoff``
+     - sign-off, every item
+     - -0.46 (sign-off, extracted)
+     - -12.3
+     - +0.049 (fast, extracted)
+     - 0
+     - 0 router violations, 0 DRC markers, 4 gates over the strict antenna ratio
+     - 88,948
+     - 1,723,499
+     - eleventh_pass.rst
    * - slew and load mending in the routed ECO, on the b7e0dc8 routed database (392ebe9)
      - routed ECO database
      - -0.98 (ECO's extraction)
