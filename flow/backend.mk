@@ -2,9 +2,9 @@
 
 KLAYOUT ?= klayout
 
-# Thread counts, pinned because the router's result depends on them
+# Thread counts, pinned because the placer's, the repairs' and the router's results depend on them
 STAGE_THREADS ?= 8
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 export STAGE_THREADS ROUTE_THREADS
 PYTHON ?= python3
 
@@ -12,7 +12,7 @@ PYTHON ?= python3
   views-final
 
 cts: dplace
-	$(call flow_stage,cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/detail_place.odb,$(OPENROAD) -exit flow/cts.tcl,$(FLOW_BUILD)/cts.odb)
+	$(call flow_stage,cts,flow/cts.tcl flow/backend.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/detail_place.odb,$(OPENROAD) -exit flow/cts.tcl,$(FLOW_BUILD)/cts.odb)
 
 groute: cts
 	$(call flow_stage,groute,flow/groute.tcl flow/backend.tcl flow/diodes.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/cts.odb,$(OPENROAD) -exit flow/groute.tcl,$(FLOW_BUILD)/groute.odb)

@@ -353,8 +353,17 @@ proc mend_slow_drivers {stage slack_max {parasitics placement}} {
       }
       lassign [[sta::sta_to_db_inst $inst] getLocation] x y
       set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -net $net -buffer_cell $strongest_buffer -buffer_name slow_driver_buffer \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      # insert_buffer refuses an estimate that a resize left stale (EST-0104): estimate again
+      if {[catch {insert_buffer -net $net -buffer_cell $strongest_buffer -buffer_name slow_driver_buffer \
+          -location $location} message]} {
+        if {![string match *EST-0104* $message]} {
+          error $message
+        }
+        estimate_parasitics -$parasitics
+        insert_buffer -net $net -buffer_cell $strongest_buffer -buffer_name slow_driver_buffer \
+          -location $location
+      }
       incr buffered
     }
   }

@@ -89,7 +89,7 @@ proc pin_diode_distance {net px py {kinds all}} {
   return [lindex [nearest_protection $net $px $py $kinds] 0]
 }
 
-# Find the free site nearest a place, within reach, as {x y orient}, or an empty list
+# Find the free site nearest a pin, within reach of it, as {x y orient}, or an empty list
 proc free_diode_site {rows occupied_name x y reach width} {
   upvar $occupied_name occupied
   set best {}
@@ -98,7 +98,7 @@ proc free_diode_site {rows occupied_name x y reach width} {
     lassign $row row_y row_x count spacing orient
     if {abs($row_y - $y) > $reach} continue
     set need [expr {int(ceil(double($width) / $spacing))}]
-    set centre [expr {int(round(double($x - $row_x) / $spacing))}]
+    set centre [expr {int(round(double($x - $width / 2 - $row_x) / $spacing))}]
     set span [expr {int($reach / $spacing)}]
     for {set offset 0} {$offset <= $span} {incr offset} {
       set found -1
@@ -117,14 +117,83 @@ proc free_diode_site {rows occupied_name x y reach width} {
         }
       }
       if {$found >= 0} {
+        # Measure to the nearest point of the diode, as check_pin_diodes does
         set site_x [expr {$row_x + $found * $spacing}]
-        set distance [expr {hypot($site_x - $x, $row_y - $y)}]
+        set dx [expr {max($site_x - $x, $x - ($site_x + $width), 0)}]
+        set dy [expr {max($row_y - $y, $y - ($row_y + $::pin_diode_row_height), 0)}]
+        set distance [expr {hypot($dx, $dy)}]
         if {$distance <= $reach && ($best eq {} || $distance < $best_distance)} {
           set best [list $site_x $row_y $orient]
           set best_distance $distance
         }
         break
       }
+    }
+  }
+  return $best
+}
+
+# Find a site within reach of a pin where the legalizer has the fewest cells to push aside
+# In each row the site within reach that lies nearest a free stretch of the row is taken, and the
+# row whose stretch is nearest wins, as {x y orient}, or an empty list.
+proc pushed_diode_site {rows occupied_name held_name x y reach width} {
+  upvar $occupied_name occupied $held_name held
+  set best {}
+  set best_cost 0
+  foreach row $rows {
+    lassign $row row_y row_x count spacing orient
+    set dy [expr {max($row_y - $y, $y - ($row_y + $::pin_diode_row_height), 0)}]
+    if {$dy > $reach} continue
+    set need [expr {int(ceil(double($width) / $spacing))}]
+    set half [expr {sqrt($reach * $reach - $dy * $dy)}]
+    set first [expr {max(0, int(ceil(double($x - $half - $row_x) / $spacing)))}]
+    set last [expr {min($count - $need, int(floor(double($x + $half - $width - $row_x) / $spacing)))}]
+    if {$first > $last} continue
+    set base [expr {$row_x / $spacing}]
+    set centre [expr {($first + $last) / 2}]
+    # Nearest free stretch on either side of the reach window
+    for {set offset 0} {$offset < $count} {incr offset} {
+      set found -1
+      foreach site [list [expr {$last + 1 + $offset}] [expr {$first - $need - $offset}]] {
+        if {$site < 0 || $site + $need > $count} continue
+        set free 1
+        for {set i 0} {$i < $need} {incr i} {
+          if {[dict exists $occupied $row_y [expr {$base + $site + $i}]]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set found $site
+          break
+        }
+      }
+      if {$found >= 0} break
+    }
+    if {$found < 0} continue
+    # The reachable site on the side of the stretch that no held cell covers
+    set step [expr {$found > $last ? -1 : 1}]
+    set site [expr {$found > $last ? $last : $first}]
+    set chosen -1
+    while {$site >= $first && $site <= $last} {
+      set clear 1
+      for {set i 0} {$i < $need} {incr i} {
+        if {[dict exists $held $row_y [expr {$base + $site + $i}]]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set chosen $site
+        break
+      }
+      incr site $step
+    }
+    if {$chosen < 0} continue
+    set cost [expr {abs($found - $chosen)}]
+    if {$best eq {} || $cost < $best_cost} {
+      set best [list [expr {$row_x + $chosen * $spacing}] $row_y $orient]
+      set best_cost $cost
     }
   }
   return $best
@@ -140,29 +209,34 @@ proc occupy_sites {occupied_name inst spacing} {
 }
 
 # Add a diode for every target without a driver in reach ("each"), or without either
-# The diodes go on free sites beside their pins and are locked, so that legalizing moves the
-# cells around them, until unlock_pin_diodes, and so are the diodes and drivers that already
-# protect a pin. With "each" every other cell may move, so only fixed cells block a site.
+# The diodes go on free sites within reach of their pins, so that legalizing moves no other cell,
+# and are locked until unlock_pin_diodes, with the diodes and drivers that already protect a pin.
+# A diode without a free site in reach takes the nearest site that no held cell covers, and the
+# legalizer moves the cells there, or failing that goes to its target place for the legalizer to move.
 proc place_pin_diodes {stage {mode missing}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::pin_diode_master]
   set width [$master getWidth]
   set rows {}
   set spacing 0
+  set ::pin_diode_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   foreach row [$block getRows] {
     lassign [$row getOrigin] row_x row_y
     set spacing [$row getSpacing]
     lappend rows [list $row_y $row_x [$row getSiteCount] $spacing [$row getOrient]]
   }
   set occupied {}
+  set held {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    if {$mode ne "each" || [$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
-      occupy_sites occupied $inst $spacing
+    occupy_sites occupied $inst $spacing
+    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+      occupy_sites held $inst $spacing
     }
   }
   set added 0
   set present 0
+  set pushed 0
   set unplaced 0
   set index 0
   set needed {}
@@ -178,14 +252,20 @@ proc place_pin_diodes {stage {mode missing}} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend ::pin_diode_locked $inst
-      occupy_sites occupied $inst $spacing
+      occupy_sites held $inst $spacing
     }
   }
   foreach target $needed {
     lassign $target iterm net px py reach x y
     set status PLACED
     set orient R0
-    set site [free_diode_site $rows occupied $x $y $reach $width]
+    set site [free_diode_site $rows occupied $px $py $reach $width]
+    if {$site eq {}} {
+      set site [pushed_diode_site $rows occupied held $px $py $reach $width]
+      if {$site ne {}} {
+        incr pushed
+      }
+    }
     if {$site ne {}} {
       lassign $site x y orient
       set status LOCKED
@@ -202,11 +282,12 @@ proc place_pin_diodes {stage {mode missing}} {
     [$diode findITerm A] connect $net
     if {$status eq "LOCKED"} {
       occupy_sites occupied $diode $spacing
+      occupy_sites held $diode $spacing
       lappend ::pin_diode_locked $diode
     }
     incr added
   }
-  puts "$stage: $added pin diodes added ($unplaced without a free site in reach), $present pins had a diode or driver beside them"
+  puts "$stage: $added pin diodes added ($pushed on sites that other cells leave, $unplaced without a site in reach), $present pins had a diode or driver beside them"
   return $added
 }
 

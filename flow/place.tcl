@@ -6,14 +6,13 @@ set_wires
 
 # Spread cells to a density that leaves room for repair buffers and the clock tree
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
-# Timing-driven mode stays off unless asked for. With the table's region it ran a little longer
-# and reported no timing-driven pass, and the slack before repair was unchanged.
-set timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 0}]
-if {$timing_driven} {
-  global_placement -density $density -skip_io -timing_driven
-} else {
-  global_placement -density $density -skip_io
-}
+
+# Weigh the nets of timing-critical paths
+# The pins are placed, so the ports' nets take part. With -skip_io the placer had run without its
+# timing-driven mode, and the lanes' decoder loop, whose slack at detailed placement is set by how
+# far apart its cells land, read -0.187 ns there on 899a923 against +0.052 ns on the RTL of
+# release 1.2 (runs/twelfth_pass.rst).
+global_placement -density $density -timing_driven
 
 # Move the registers of the interface ports to their pins
 # Global placement pulls a port register towards the logic on its other side: at aabe9bc the
