@@ -11,8 +11,9 @@ set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 
 # The pins are placed, so the ports' nets take part. With -skip_io the placer had run without its
 # timing-driven mode, and the lanes' decoder loop, whose slack at detailed placement is set by how
 # far apart its cells land, read -0.187 ns there on 899a923 against +0.052 ns on the RTL of
-# release 1.2 (runs/twelfth_pass.rst).
-global_placement -density $density -timing_driven
+# release 1.2. With the mode on, detailed placement read +0.019 ns at the default weight of 1.9 on
+# the most critical nets and +0.071 ns at 4 (runs/twelfth_pass.rst).
+global_placement -density $density -timing_driven -timing_driven_net_weight_max 4
 
 # Move the registers of the interface ports to their pins
 # Global placement pulls a port register towards the logic on its other side: at aabe9bc the
