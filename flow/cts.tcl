@@ -65,6 +65,107 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $sram_pins] SRAM clock pins held apart"
 
+# Put a clock buffer ahead of the given sinks, on no clock net yet
+proc insert_strip_buffer {name sinks location} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm X] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Feed the registers under the bottom row of macros from a buffer in a clear column
+# The tree builder's wire estimate runs straight through a macro, but no vertical route crosses an
+# SRAM, whose obstructions reach Metal4. On the routed database of 899a923 the branch nets that ran
+# from north of the tile buffers to the port strip under them were routed at three to four times
+# their half-perimeter, and the strip's registers came 0.4 ns later than the estimate, the latest
+# of the clock. Each clock net's strip registers get a buffer of their own in the clear column
+# between the macros, nearest the registers' mean place, and a tree of their own inside the strip.
+# The buffer is held off its clock net while the trees are built, since the tree builder balanced
+# such a branch by delaying the whole register tree (0.56 ns more insertion on 899a923's database),
+# and is hung on its own tree once that is built, as the SRAMs are.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+set strip_depth [expr {250 * $dbu}]
+set halo [expr {round($macro_halo * $dbu)}]
+set core_box [$block getCoreArea]
+set strip_top {}
+set shadows {}
+foreach box [macro_boxes] {
+  lassign $box x0 y0 x1 y1
+  if {$y0 - [$core_box yMin] > $strip_depth} continue
+  set top [expr {$y0 - $halo}]
+  set strip_top [expr {$strip_top eq {} ? $top : min($strip_top, $top)}]
+  lappend shadows [list [expr {$x0 - $halo}] [expr {$x1 + $halo}]]
+}
+set strip_buffers {}
+set strip_roots {}
+if {$strip_top ne {}} {
+  # Clear columns between and beside the shadows
+  set columns {}
+  set left [$core_box xMin]
+  foreach shadow [lsort -integer -index 0 $shadows] {
+    lassign $shadow x0 x1
+    if {$x0 > $left} {
+      lappend columns [list $left $x0]
+    }
+    set left [expr {max($left, $x1)}]
+  }
+  if {$left < [$core_box xMax]} {
+    lappend columns [list $left [$core_box xMax]]
+  }
+  set strip_sinks [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    if {$y >= $strip_top} continue
+    dict lappend strip_sinks [[$clock getNet] getName] $clock
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  dict for {name sinks} $strip_sinks {
+    if {[llength $sinks] < 16} continue
+    set sum_x 0.0
+    foreach iterm $sinks {
+      set sum_x [expr {$sum_x + [lindex [[$iterm getInst] getLocation] 0]}]
+    }
+    set mean_x [expr {$sum_x / [llength $sinks]}]
+    set best {}
+    foreach column $columns {
+      lassign $column x0 x1
+      set x [expr {min(max($mean_x, $x0 + 10 * $dbu), $x1 - 10 * $dbu)}]
+      if {$best eq {} || abs($x - $mean_x) < abs([lindex $best 0] - $mean_x)} {
+        set best [list $x]
+      }
+    }
+    set x [expr {round([lindex $best 0])}]
+    set y [expr {round(([$core_box yMin] + $strip_top) / 2 / $row_height) * $row_height}]
+    set buffer_name strip_clock_[llength $strip_buffers]
+    lappend strip_buffers [insert_strip_buffer $buffer_name $sinks [list $x $y]]
+    lappend strip_roots $name
+    puts [format "Clock tree: %s drives %d registers of %s under the macros from %.0f, %.0f um" \
+      $buffer_name [llength $sinks] $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  legalize
+}
+
 # Clock slew target
 # Sign-off allows 150 ps of clock slew at the typical corner, which the flow does not load. At the
 # loads of clock nets the slow corner's output slew of buf_8 and buf_16 is 1.40 to 1.54 times the
@@ -77,17 +178,59 @@ set clock_slew_limit 0.20
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks.
 set_max_transition -clock_path $clock_slew_limit [all_clocks]
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-clock_tree_synthesis \
-  -root_buf sg13g2_buf_16 \
-  -buf_list $tree_buffers \
-  -sink_clustering_enable \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 200 \
-  -balance_levels \
-  -repair_clock_nets \
-  -apply_ndr none \
-  -dont_use_dummy_load
+set tree_options [list -root_buf sg13g2_buf_16 -buf_list $tree_buffers -sink_clustering_enable \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 50 -distance_between_buffers 200 \
+  -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load]
+clock_tree_synthesis {*}$tree_options
+
+# Build each strip's tree: its registers in runs of eight along the strip, each run on a leaf
+# buffer at its centre, and the buffers in runs of eight again up to the strip buffer
+# A second call of the tree builder in one session stops on CTS-0065, and the strip, a band of
+# about 110 um, needs no more than runs along it.
+proc build_strip_tree {buffer} {
+  set block [ord::get_db_block]
+  set root [[$buffer findITerm X] getNet]
+  set loads [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set level 0
+  set index 0
+  while {[llength $loads] > 8} {
+    set placed [lmap iterm $loads { list [lindex [$iterm getAvgXY] 1] $iterm }]
+    set placed [lsort -integer -index 0 $placed]
+    set next {}
+    for {set first 0} {$first < [llength $placed]} {incr first 8} {
+      set run [lrange $placed $first [expr {$first + 7}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $run {
+        lassign [[lindex $item 1] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $run]
+      set name [$buffer getName]_$level\_$index
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      foreach item $run {
+        set iterm [lindex $item 1]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$cell findITerm A] connect $root
+      [$cell findITerm X] connect $net
+      $cell setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+      $cell setPlacementStatus PLACED
+      lappend next [$cell findITerm A]
+      incr index
+    }
+    set loads $next
+    incr level
+  }
+  return $level
+}
+foreach buffer $strip_buffers {
+  puts "Clock tree: [$buffer getName] tree of [build_strip_tree $buffer] levels"
+}
 
 # Cells that a clock passes through
 set clock_cells {^sg13g2_(buf|inv|slgcp|lgcp)_}
@@ -122,8 +265,12 @@ proc insert_clock_buffer {name master net loads location} {
 # aabe9bc one of them (stage3.deshuffle.mask_high_reg, 290 um from its buf_16) had 162.6 ps of slew
 # at the typical corner, where the placement estimate gave 89 ps.
 set leaves 0
-foreach clock {clk axi_clk} {
-  set frontier [list [[$block findBTerm $clock] getNet]]
+set leaf_roots [list [[$block findBTerm clk] getNet] [[$block findBTerm axi_clk] getNet]]
+foreach buffer $strip_buffers {
+  lappend leaf_roots [[$buffer findITerm X] getNet]
+}
+foreach root $leaf_roots {
+  set frontier [list $root]
   while {[llength $frontier]} {
     set net [lindex $frontier 0]
     set frontier [lrange $frontier 1 end]
@@ -624,32 +771,63 @@ join_fences "Clock tree"
 legalize
 estimate_parasitics -placement
 
-# Collect the nets of the core tree above the clock gates
-set tree_nets {}
-set frontier [list [[$block findBTerm clk] getNet]]
-while {[llength $frontier]} {
-  set net [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  lappend tree_nets $net
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    lappend frontier [[$inst findITerm X] getNet]
+# Collect the nets of a tree from its root through buffers, short of the buffers hung on it
+proc collect_tree_nets {root {skip {^(strip_feed|sram_clock)_}}} {
+  set nets {}
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      if {[regexp $skip [$inst getName]]} continue
+      lappend frontier [[$inst findITerm X] getNet]
+    }
   }
+  return $nets
 }
 
+# Length of a route between two points, round any macro that both L-shaped routes would cross
+# No vertical route crosses an SRAM (obstructions up to Metal4), and a horizontal one on Metal5
+# competes with the SRAM's power straps, so a macro between the points costs the way round it.
+proc route_distance {x1 y1 x2 y2} {
+  global macro_obstacles
+  set length [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  foreach box $macro_obstacles {
+    lassign $box bx0 by0 bx1 by1
+    set lo_x [expr {min($x1, $x2)}]
+    set hi_x [expr {max($x1, $x2)}]
+    set lo_y [expr {min($y1, $y2)}]
+    set hi_y [expr {max($y1, $y2)}]
+    if {$lo_y <= $by0 && $hi_y >= $by1 && $lo_x >= $bx0 && $hi_x <= $bx1} {
+      set length [expr {$length + 2 * min($lo_x - $bx0, $bx1 - $hi_x)}]
+    } elseif {$lo_x <= $bx0 && $hi_x >= $bx1 && $lo_y >= $by0 && $hi_y <= $by1} {
+      set length [expr {$length + 2 * min($lo_y - $by0, $by1 - $hi_y)}]
+    }
+  }
+  return $length
+}
+# Shrunk a little, so that a pin on a macro's edge lies outside its box
+set macro_obstacles [lmap box [macro_boxes] {
+  lassign $box x0 y0 x1 y1
+  set inset [expr {5 * $dbu}]
+  list [expr {$x0 + $inset}] [expr {$y0 + $inset}] [expr {$x1 - $inset}] [expr {$y1 - $inset}]
+}]
+
 # Pick the tree net whose arrival, plus the estimated buffer and wire, comes nearest the target
-proc pick_tap {pin_x pin_y offset} {
-  global tree_nets dbu target per_micron distance_weight
+proc pick_tap {tree_nets target pin_x pin_y offset} {
+  global dbu per_micron distance_weight
   set chosen {}
   set chosen_cost 1e9
   foreach net $tree_nets {
     set driver [net_driver $net]
     if {$driver eq "NULL" || [llength [$net getITerms]] >= 9} continue
     lassign [[$driver getInst] getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set arrival [get_property [sta::find_pin [[$driver getInst] getName]/X] arrival_max_rise]
+    set distance [expr {[route_distance $x $y $pin_x $pin_y] / double($dbu)}]
+    set arrival [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
     set cost [expr {abs($arrival + $offset + $per_micron * $distance - $target) + $distance_weight * $distance}]
     if {$cost < $chosen_cost} {
       set chosen_cost $cost
@@ -659,14 +837,93 @@ proc pick_tap {pin_x pin_y offset} {
   return $chosen
 }
 
+# Hang each strip buffer on its clock's tree, so that its registers meet the core mean
+# A feed buffer beside the tap drives the wire down the clear column to the strip buffer. The first
+# guess of the strip tree's delay is corrected by measurement, as the SRAMs' below.
+set per_micron 0.0004
+set distance_weight 0.0003
+set strip_target [register_latency clk]
+set strip_feeds {}
+set strip_offsets {}
+foreach buffer $strip_buffers {
+  set name [string map {strip_clock strip_feed} [$buffer getName]]
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$feed findITerm X] connect $net
+  [$buffer findITerm A] connect $net
+  lappend strip_feeds $feed
+  lappend strip_offsets 1.2
+}
+proc strip_mean {buffer} {
+  set total 0.0
+  set count 0
+  set frontier [list [[$buffer findITerm X] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        set total [expr {$total + [get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise]}]
+        incr count
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend frontier [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+set strip_taps [dict create]
+for {set round 0} {$round < 4 && [llength $strip_buffers]} {incr round} {
+  set pending 0
+  foreach buffer $strip_buffers feed $strip_feeds root $strip_roots offset $strip_offsets {
+    lassign [[$buffer findITerm A] getAvgXY] found pin_x pin_y
+    set nets [collect_tree_nets [$block findNet $root]]
+    lassign [pick_tap $nets $strip_target $pin_x $pin_y $offset] net arrival distance x y
+    set input [$feed findITerm A]
+    if {[$input getNet] ne $net} {
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      $feed setLocation $x $y
+      $feed setPlacementStatus PLACED
+      incr pending
+    }
+    dict set strip_taps $feed [list $net $arrival $distance]
+  }
+  if {!$pending} break
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set next {}
+  set worst 0.0
+  foreach buffer $strip_buffers feed $strip_feeds {
+    lassign [dict get $strip_taps $feed] net tap_arrival distance
+    set mean [strip_mean $buffer]
+    puts [format "Clock tree: %s on %s, %.0f um, registers at %.3f ns against %.3f ns" \
+      [$buffer getName] [$net getName] $distance $mean $strip_target]
+    set worst [expr {max($worst, abs($mean - $strip_target))}]
+    lappend next [expr {$mean - $tap_arrival - $per_micron * $distance}]
+  }
+  set strip_offsets $next
+  if {$worst < 0.04} break
+}
+if {[llength $strip_buffers]} {
+  join_fences "Clock tree"
+  legalize
+  estimate_parasitics -placement
+  set core_latency [register_latency clk]
+}
+
 # Hang each SRAM clock pin on the core tree about 0.5 ns ahead of the registers
 # Each SRAM gets a buffer of its own beside a tree buffer whose output arrives early enough, so its
 # long wire loads no register branch. The estimate of that buffer and wire is corrected by measurement.
 # A near tap is worth 0.1 ns of error for every 300 um, since a long wire on one buffer slows the edge.
 set sram_lead 0.5
 set target [expr {$core_latency - $sram_lead}]
-set per_micron 0.0004
-set distance_weight 0.0003
+set tree_nets [collect_tree_nets [[$block findBTerm clk] getNet] {^sram_clock_}]
 set offsets {}
 set buffers {}
 foreach pin $sram_pins {
@@ -680,11 +937,12 @@ foreach pin $sram_pins {
   lappend offsets 0.25
 }
 sta::worst_slack -max
+set best_taps [dict create]
 for {set round 0} {$round < 3} {incr round} {
   set pending 0
   foreach pin $sram_pins buffer $buffers offset $offsets {
     lassign [$pin getAvgXY] found pin_x pin_y
-    lassign [pick_tap $pin_x $pin_y $offset] net arrival distance x y
+    lassign [pick_tap $tree_nets $target $pin_x $pin_y $offset] net arrival distance x y
     set input [$buffer findITerm A]
     if {[$input getNet] ne $net} {
       if {[$input getNet] ne "NULL"} {
@@ -708,11 +966,34 @@ for {set round 0} {$round < 3} {incr round} {
     set arrival [get_property [sta::find_pin [$sram getName]/A_CLK] arrival_max_rise]
     puts [format "Clock tree: %s on %s, %.0f um, arrival %.3f ns, lead %.3f ns" \
       [$sram getName] [$net getName] $distance $arrival [expr {$core_latency - $arrival}]]
-    set worst [expr {max($worst, abs($arrival - $target))}]
+    set error [expr {abs($arrival - $target)}]
+    set worst [expr {max($worst, $error)}]
+    if {![dict exists $best_taps $buffer] || $error < [lindex [dict get $best_taps $buffer] 0]} {
+      dict set best_taps $buffer [list $error $net {*}[$buffer getLocation]]
+    }
     lappend next [expr {$arrival - $tap_arrival - $per_micron * $distance}]
   }
   set offsets $next
   if {$worst < 0.1} break
+}
+
+# Go back to each SRAM's best tap where the rounds ended on a worse one
+# The rounds can swing between two taps, as tile_buffer[1]'s did on the timing-driven placement.
+set restored 0
+dict for {buffer best} $best_taps {
+  lassign $best error net x y
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+    $buffer setLocation $x $y
+    incr restored
+  }
+}
+if {$restored} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  puts "Clock tree: $restored SRAM clock buffers back on their best taps"
 }
 join_fences "Clock tree"
 legalize
