@@ -818,13 +818,13 @@ set macro_obstacles [lmap box [macro_boxes] {
 }]
 
 # Pick the tree net whose arrival, plus the estimated buffer and wire, comes nearest the target
-proc pick_tap {tree_nets target pin_x pin_y offset} {
+proc pick_tap {tree_nets target pin_x pin_y offset {tried {}}} {
   global dbu per_micron distance_weight
   set chosen {}
   set chosen_cost 1e9
   foreach net $tree_nets {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || [llength [$net getITerms]] >= 9} continue
+    if {$driver eq "NULL" || [llength [$net getITerms]] >= 9 || $net in $tried} continue
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {[route_distance $x $y $pin_x $pin_y] / double($dbu)}]
     set arrival [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
@@ -876,6 +876,7 @@ proc strip_mean {buffer} {
   return [expr {$count ? $total / $count : 0.0}]
 }
 set strip_taps [dict create]
+set best_feeds [dict create]
 for {set round 0} {$round < 4 && [llength $strip_buffers]} {incr round} {
   set pending 0
   foreach buffer $strip_buffers feed $strip_feeds root $strip_roots offset $strip_offsets {
@@ -904,11 +905,25 @@ for {set round 0} {$round < 4 && [llength $strip_buffers]} {incr round} {
     set mean [strip_mean $buffer]
     puts [format "Clock tree: %s on %s, %.0f um, registers at %.3f ns against %.3f ns" \
       [$buffer getName] [$net getName] $distance $mean $strip_target]
-    set worst [expr {max($worst, abs($mean - $strip_target))}]
+    set error [expr {abs($mean - $strip_target)}]
+    set worst [expr {max($worst, $error)}]
+    if {![dict exists $best_feeds $feed] || $error < [lindex [dict get $best_feeds $feed] 0]} {
+      dict set best_feeds $feed [list $error $net {*}[$feed getLocation]]
+    }
     lappend next [expr {$mean - $tap_arrival - $per_micron * $distance}]
   }
   set strip_offsets $next
   if {$worst < 0.04} break
+}
+dict for {feed best} $best_feeds {
+  lassign $best error net x y
+  set input [$feed findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+    $feed setLocation $x $y
+    puts "Clock tree: [$feed getName] back on its best tap, [$net getName]"
+  }
 }
 if {[llength $strip_buffers]} {
   join_fences "Clock tree"
@@ -938,11 +953,27 @@ foreach pin $sram_pins {
 }
 sta::worst_slack -max
 set best_taps [dict create]
-for {set round 0} {$round < 3} {incr round} {
+set tried_taps [dict create]
+for {set round 0} {$round < 6} {incr round} {
   set pending 0
   foreach pin $sram_pins buffer $buffers offset $offsets {
     lassign [$pin getAvgXY] found pin_x pin_y
-    lassign [pick_tap $tree_nets $target $pin_x $pin_y $offset] net arrival distance x y
+    # An SRAM not yet within 0.1 ns of its target tries a tap that it has not tried
+    set tried [expr {[dict exists $tried_taps $buffer] ? [dict get $tried_taps $buffer] : {}}]
+    if {[dict exists $best_taps $buffer] && [lindex [dict get $best_taps $buffer] 0] < 0.1} {
+      lassign [dict get $best_taps $buffer] error net x y
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+        $buffer setLocation $x $y
+        incr pending
+      }
+      dict set taps $buffer [list $net [lindex [dict get $taps $buffer] 1] [lindex [dict get $taps $buffer] 2]]
+      continue
+    }
+    lassign [pick_tap $tree_nets $target $pin_x $pin_y $offset $tried] net arrival distance x y
+    dict lappend tried_taps $buffer $net
     set input [$buffer findITerm A]
     if {[$input getNet] ne $net} {
       if {[$input getNet] ne "NULL"} {
@@ -978,7 +1009,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # Go back to each SRAM's best tap where the rounds ended on a worse one
-# The rounds can swing between two taps, as tile_buffer[1]'s did on the timing-driven placement.
+# The rounds can swing between taps, as tile_buffer[1]'s did on the timing-driven placement.
 set restored 0
 dict for {buffer best} $best_taps {
   lassign $best error net x y
