@@ -69,9 +69,24 @@ join_fences "Slew repair"
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_slew.rpt
 
+# Resize on the paths that slew repair slowed
+# Its repeaters are sized for slew alone: on the tree database of 96445c3 a buf_1 of 1.0 ns stood in
+# lane 1's decoder loop, and the stage ended 0.67 ns worse than its setup repair had left it.
+read_constraints $func_sdc
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+join_fences "Setup resizing"
+legalize
+global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_resize.rpt
+estimate_parasitics -global_routing
+puts [format "Global routing: after resizing wns %.3f ns, tns %.1f ns" \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+
 # Repair hold last
 # A repeater from repair_design speeds its net up: at aabe9bc one on an SRAM data input left hold
 # 0.2 ns short at the slow corner, because it came after the hold repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.03
