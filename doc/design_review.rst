@@ -101,8 +101,10 @@ run that covers it. Where a cover has not run yet, the README's results table an
    * - D4
      - The strip under the tile buffers with a 40 um halo.
      - Left to the designers
-     - Floorplan script keeps the strip and halo.
-     - Floorplan check.
+     - Floorplan script keeps the strip and halo. No vertical route crosses a tile buffer, so
+       the tree stage clocks the strip's registers from a tree inside the strip, fed through the
+       clear column between the tile buffers (plan, Clock tree, Port strip).
+     - Floorplan check; the clock report on the routed database (twelfth pass).
    * - S1
      - An asynchronous reset of one domain is sampled by the other, still running, domain: a
        read captures counter bits as they clear, ``irq`` can go metastable, and a format write

@@ -6,13 +6,13 @@ SG13G2, with six SRAMs inside. This note tells you what the chip around it must 
 what the block promises at its pins. Ports and registers are specified in the interface
 document, the decoding in the plan.
 
-The figures come from the routed database of the eleventh pass, which ``make gds``
-built in a clone at 899a923 (run record *Eleventh pass*), from the views that the items
-of ``make signoff`` made at 899a923, and from the sign-off run of that database at 899a923
-(``signoff run signoff/dvdec.toml --record -j 10``). In that run DRC and LVS pass on the routed
-layout, and the equivalence check and the comparison with the RTL, both with ``scan_en`` and
-``test_mode`` at 0, pass on the routed netlist. The design is not signed off, so the open items
-at the end apply to this release.
+The figures come from the routed database of the twelfth pass, which ``make gds``
+built in a clean clone at 7f18822 (run record *Twelfth pass*), from the views that the items
+of ``make signoff`` made at 7f18822, and from the sign-off run of that database at a450de0,
+which changes no input of any stage (``signoff run signoff/dvdec.toml --record -j 10``). That run ended ``SIGNOFF PASS``: DRC and LVS pass on
+the routed layout, and the equivalence check and the comparison with the RTL, both with
+``scan_en`` and ``test_mode`` at 0, pass on the routed netlist. The project's own checks leave
+the open items at the end.
 
 Pins
 ----
@@ -48,9 +48,9 @@ that the block misses even with the edges exactly aligned.
    :end-before: .. end offset
 
 The port budgets below are counted from the mean clock arrival at the block's registers, not
-from the clock pins. The sign-off run of the eleventh pass measured that mean 2.599 ns after
-the pin for ``clk`` and 2.591 ns for ``axi_clk`` at the slow corner, 1.637 and 1.636 ns at the
-typical corner and 1.098 and 1.106 ns at the fast corner. Your clock tree must deliver the clock to
+from the clock pins. The sign-off run of the twelfth pass measured that mean 2.475 ns after
+the pin for ``clk`` and 2.426 ns for ``axi_clk`` at the slow corner, 1.565 and 1.533 ns at the
+typical corner and 1.053 and 1.036 ns at the fast corner. Your clock tree must deliver the clock to
 the registers that talk to the block with the same insertion, or you must take the
 difference out of the budgets. The timing models carry the insertion as clock-tree arcs.
 
@@ -164,7 +164,7 @@ The neighbours must meet the other side of each budget:
 
 The timing models give the same port timing against the clock pins. The first tables sum
 their arcs by port group. The last gives the slack that is left at each group with the block's
-own constraints, derates and uncertainty. With the views of the eleventh pass every port meets its side of the budgets at both corners.
+own constraints, derates and uncertainty. With the views of the twelfth pass every port meets its side of the budgets at both corners.
 
 .. include:: integration_tables.rst
    :start-after: .. begin timing
@@ -179,10 +179,10 @@ table under Pins). The nominal supply is 1.20 V, and the block is timed at 1.08 
 1.32 V (fast). TopMetal2 is left free over the whole block for your grid.
 
 Your grid must run TopMetal2 straps across the block and connect to every TopMetal1 strap of
-both rails with TopVia2. The workload power below is an average of about 122 mA at 1.20 V.
-The sign-off run of the eleventh pass computed the static drop inside the block from that power,
-with ideal supplies at its 32 pin shapes of each rail. It came to 0.09% of the supply on
-``VDD`` (1.12 mV) and 0.12% on ``VSS`` (1.45 mV), against the block's own limit of 3% on each rail.
+both rails with TopVia2. The workload power below is an average of about 119 mA at 1.20 V.
+The sign-off run of the twelfth pass computed the static drop inside the block from that power,
+with ideal supplies at its 32 pin shapes of each rail. It came to 0.10% of the supply (1.14 mV) on
+``VDD`` and 0.09% (1.07 mV) on ``VSS``, against the block's own limit of 3% on each rail.
 Like the power, the drop is an estimate at the typical corner. Your drop down to the straps adds
 to that figure, so design your grid to the chip's total budget less the block's 3%.
 
@@ -214,13 +214,13 @@ at most one flop. Set ``scan_en`` to 1 to shift and ``test_mode`` to 1 in every 
      - ``clk``, then ``axi_clk``
      - 1,514 ``clk`` flops, the lockup latch ``scan_lockup_7``, then 58 ``axi_clk`` flops
 
-The chains hold 12,582 flops and one lockup latch, as the scan stitching of the eleventh pass's
-placement (899a923, ``make gds``) reported them.
+The chains hold 12,582 flops and one lockup latch, as the scan stitching of the twelfth pass's
+placement (65a7a82, ``make dplace``) reported them.
 
 Power
 -----
 
-The power check of the eleventh pass's sign-off run (899a923) annotated every one of the 323,301
+The power check of the twelfth pass's sign-off run annotated every one of the 324,560
 pins with the activity of the ``workload`` test (64 segments over 16 streams, 268,583 ns) and computed
 the power in ``func`` mode at the typical corner (1.20 V, 25 C). The activity comes from a
 simulation without cell delays, so glitch power is left out. The power at the slow and fast
@@ -233,11 +233,11 @@ corners has not been computed, so these figures are estimates.
    * - Share
      - Power (mW)
    * - Total
-     - 145.9
+     - 142.5
    * - Internal, switching, leakage
-     - 109.2, 36.7, 0.025
+     - 107.8, 34.7, 0.024
    * - Clock tree, sequential, combinational, SRAMs
-     - 45.2, 67.2, 21.6, 11.9
+     - 43.9, 67.4, 19.4, 11.9
 
 Frame store
 -----------
@@ -253,7 +253,7 @@ Metal fill and density
 ----------------------
 
 The delivered GDS carries no metal fill. The block's DRC runs leave out the density rules
-(sign-off runs of b7e0dc8, 773bf63 and the eighth to eleventh passes), and density is left to the chip-level
+(sign-off runs of b7e0dc8, 773bf63 and the eighth to twelfth passes), and density is left to the chip-level
 fill. You must therefore fill the block's area with the rest of the chip and check density at
 the top level.
 
@@ -354,10 +354,12 @@ tools read them at your load plus the pin's capacitance, and the check does the 
 points of 1 fF and 94 fF. ``tests/cases/views_bad.sh`` spoils copies of the views and passes
 only when the check fails on each.
 
-The views that ``make signoff`` wrote at 899a923, from which the tables of this note come, copy
+The views that ``make signoff`` wrote at 7f18822, from which the tables of this note come, copy
 the flow's extraction of each corner. All 364 setup and hold values of each model matched the
-routed STA on that extraction, and the 252 clock-to-output values came within 16.8 ps (slow)
-and 6.4 ps (fast). In the same run the check failed on all 15 spoiled copies.
+routed STA on that extraction, and the 252 clock-to-output values came within 17.3 ps (slow)
+and 6.5 ps (fast). In the same run the check failed on all 14 spoiled copies that it made; the
+fifteenth, metal drawn in the gaps beside the pins, was not made, because the views draw no
+metal there.
 
 Refreshing the figures
 ----------------------
@@ -378,19 +380,12 @@ register clock arrivals (the ``sink`` rows) in the sign-off's ``sta.tsv`` of eac
 Open items
 ----------
 
-- In the sign-off run of the eleventh pass, setup at the slow corner misses by 0.455 ns inside
-  the block (133 of 25,931 endpoints, 12.3 ns in all), worst in lane 1's decoder loop. Hold is met at every corner, and no
-  pin exceeds a slew or capacitance limit. The models time the ports alone and don't show this
-  miss.
 - The project's own clock report, on the finished database with the flow's extraction, finds
-  ``clk`` skew at 0.557 ns (slow) and 0.265 ns (fast) against limits of 0.30 and 0.20 ns.
-  ``tile_buffer[1]``'s SRAM clock leads the flops by 0.337 ns (slow) and 0.143 ns (fast), under
-  its lower limits of 0.35 and 0.15 ns, and the other five within their limits. The
-  ``axi_clk`` skew and its offset from ``clk`` are within their limits.
-- The project's strict antenna check, with a driver or diode counted only from the metal layer
-  that joins it, finds two nets of standard cells at 200.3 and 200.5 against the ratio of 200
-  on Metal4. Every SRAM input has a diode or its own driver beside it.
-- Register clock pin slew at the typical corner is 44.7 ps at the worst pin, within the
+  ``segment_buffer[1]``'s SRAM clock leading the flops by 0.677 ns at the slow corner, over its
+  upper limit of 0.65 ns. ``clk`` skew (0.276 ns slow, 0.169 ns fast), the other SRAM leads, the
+  ``axi_clk`` skew and its offset from ``clk`` are within their limits. Setup and hold are met
+  at every corner, and no pin exceeds a slew or capacitance limit (the sign-off run).
+- Register clock pin slew at the typical corner is 62.0 ps at the worst pin, within the
   150 ps limit (the sign-off run).
 - The models carry no on-chip variation and no slew dependence at the inputs.
 - The kit's extraction rules have one process model, so wire resistance is nominal at both

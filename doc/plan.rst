@@ -422,6 +422,11 @@ much from detailed placement:
      - -0.057
      - -0.738
      - -0.280
+   * - Twelfth (7f18822)
+     - +0.071
+     - +0.014
+     - -0.015
+     - +0.044
 
 The tree with its derates on the unshared clock took 0.11 and 0.22 ns. Global routing's
 estimate reads 0.4 to 0.5 ns worse again after its repair, and the extraction then gives most
@@ -436,8 +441,15 @@ passes, so the bar is an estimate, and each new pass is compared with it. The ei
 but they started from +0.052 and -0.316 ns and so miss the bar at both stages. The tenth pass
 started from -0.187 ns and lost 0.55 ns, within the bar as well, and misses it at both stages.
 The eleventh pass has the same placement and lost 0.27 ns with the SRAM pin diodes.
-From placement repair on, slow drivers of paths under +0.6 ns are sized up or buffered,
-because a one-size cell on a long net leaves its path to where the placer happens to put it.
+Global placement runs in its timing-driven mode, with the most critical nets weighed by 4,
+because the lanes' decoder loop has so little slack that a wirelength-driven placement left it
+to chance: with the mode on, the tenth pass's netlist went from -0.187 to +0.071 ns at detailed
+placement (twelfth pass). From placement repair on, slow drivers of paths under +0.6 ns are
+sized up or buffered, because a one-size cell on a long net leaves its path to where the placer
+happens to put it. Global routing resizes once more after its slew repair, whose repeaters are
+sized for slew alone. The twelfth pass started from +0.071 ns and lost
+0.027 ns to sign-off (+0.044 ns); it still misses the bar at detailed placement (712 endpoints
+in 49 register groups under +0.6 ns) and at global routing (-0.015 ns).
 
 Clock tree
 ----------
@@ -446,7 +458,8 @@ The core tree is an H-tree that OpenROAD's tree builder grows from one ``sg13g2_
 through ``buf_8`` and ``buf_16`` stages, with leaf clusters of at most 8 registers within 50 um,
 because the kit's fanout limit of 8 holds on clock nets too. The 129 clock gates sit on a tree
 of their own from the same root net, and each gate drives its registers through a small tree.
-After the builder, the flow makes four changes, in this order:
+Before the builder runs, the registers of the port strip under the tile buffers are taken off
+their clock nets (below). After the builder, the flow makes five changes, in this order:
 
 - Every register that the builder left on a branch net, as a cluster of one, gets a ``buf_8``
   leaf of its own. On the routed database of aabe9bc such a register
@@ -456,7 +469,11 @@ After the builder, the flow makes four changes, in this order:
   ``buf_4`` stage (about 0.13 ns) in front of its clock pin.
 - The builder's ``axi_clk`` tree is replaced by copies of core clock paths, one for each group
   of AXI registers (below).
-- Each SRAM clock pin is hung on the tree about 0.5 ns ahead of the registers.
+- Each strip buffer is hung on its clock's tree so that its registers arrive at the core mean
+  (below).
+- Each SRAM clock pin is hung on the tree about 0.5 ns ahead of the registers. A tap's wire is
+  measured round any macro that both L-shaped routes to the pin would cross, and each SRAM ends
+  on the best of the taps that its rounds tried.
 
 You can read the tree level by level with ``make clock-tree``, which writes
 ``clock_tree_slow.rpt`` with the drivers, the sinks, the wire and the mean arrival of each
@@ -472,6 +489,26 @@ because the routed tree differs from them (see Insertion and its cost). The repo
 when a database, a SPEF or one of its figures is missing, or when the SPEF leaves a clock net
 without wire. The figures below that name ``make clock-report`` were read on the tree
 database, before the report moved to the extracted wires.
+
+Port strip
+~~~~~~~~~~
+
+No vertical route crosses an SRAM, whose obstructions reach Metal4, but the builder's wire
+estimate runs straight through it. On the routed database of 899a923 the branch nets that ran
+from north of the tile buffers to the registers under them were routed at three to four times
+their half-perimeter, and those registers came up to 0.46 ns later than the tree's estimate
+and set ``clk``'s latest arrival. The tree stage therefore takes every register that lies below
+the bottom row of macros and their halo off its clock net before the builder runs. Each clock
+net with at least 16 such registers (the core clock and the inverse transform's bank gate) gets
+a ``buf_16`` in the clear column nearest the registers' mean place: between the two tile
+buffers, or beside one. That buffer drives a tree built along the strip, the registers in runs
+of eight sorted by place, each run on a ``buf_8`` at its centre, and those buffers in runs of
+eight again. Once the main trees are built, a feed buffer beside a tap of the buffer's own clock
+tree drives the wire down the column, and the tap is chosen, as the SRAMs' are, for an arrival
+that brings the strip's registers to the core mean, corrected by measurement over up to four
+rounds. The builder is not asked for the strip's tree: a second call in one session stopped on
+``CTS-0065``, and leaving the strip buffers on their nets for it raised the core insertion by
+0.56 ns, because it balanced them by delaying the whole register tree.
 
 Clock slew
 ~~~~~~~~~~
@@ -684,9 +721,12 @@ Antennas
 
 Every SRAM input has a diode (``sg13g2_antennanp``) or its own driver, often a tie cell, within
 40 um beyond the 40 um halo, and every cell input that an SRAM output drives has a diode within
-40 um. The diodes are placed on free sites and locked, with the drivers that stand in for them,
-while the cells around them are legalized, before global routing. They are topped up in the same
-way after any repair that splits such a net. ``check_antennas`` counts neither
+40 um. Before global routing each diode goes on the free site nearest its pin, measured from the
+pin, so that legalizing moves no other cell, and it is locked there with the drivers that stand
+in for diodes. A pin with no free site within reach (22 of tile buffer B's pins on the eleventh
+pass's tree database) takes the site in reach whose row has free space
+nearest, and the legalizer pushes the cells between aside. They are topped up in the same way
+after any repair that splits such a net. ``check_antennas`` counts neither
 the SRAM's own metal nor its gates, and the metal inside the macro already takes up to 70 of the
 ratio's 200 on an input (the macro LEF's ``ANTENNAMAXAREACAR``). A driver or diode protects a
 gate only from the metal layer that joins it, so the diode must join the pin below the long

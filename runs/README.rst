@@ -292,6 +292,17 @@ run is in the file named in the last column.
      - 88,948
      - 1,723,499
      - eleventh_pass.rst
+   * - twelfth pass, timing-driven placement, a tree for the port strip and SRAM pin diodes on
+       free sites (7f18822), ``make gds`` and the items of ``make signoff``
+     - sign-off, every item
+     - +0.04 (sign-off, extracted)
+     - 0
+     - +0.048 (fast, extracted)
+     - 0
+     - 0 router violations, 0 DRC markers, 0 gates over the strict antenna ratio; SIGNOFF PASS
+     - 89,540
+     - 1,686,911
+     - twelfth_pass.rst
    * - slew and load mending in the routed ECO, on the b7e0dc8 routed database (392ebe9)
      - routed ECO database
      - -0.98 (ECO's extraction)
